@@ -1,0 +1,159 @@
+Fluorspar-RFP design review
+===========================
+
+The plan was reviewed before any design work, against the requirements alone,
+by reviewers who had no part in it. They worked concrete cases through the plan
+and reported only faults they could show. A second reading of the plan and the
+requirements added two more cases (R2-1 and R2-2). Each row gives the failing
+case, the fix that is now in the plan or the interface document, and the test
+or run that must show it. Test names are the testbench runs (``+test=NAME``)
+listed in the testbench's test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - serious
+     - Row A (mask 0x01) and row B (mask 0x03) both end with no pending
+       filter and hits 0x01. A must pass and B must fail, but a window that
+       keeps no mask can only AND the hits.
+     - Each window entry keeps the row's mask, and ``res_pass`` is set when
+       the hits equal the mask.
+     - Mixed-mask rows where an active filter misses and an inactive one
+       would miss, checked against the predictor and the model's vectors.
+   * - 2
+     - serious
+     - Eight filters of 1,024 blocks at aligned bases, two on each column.
+       Filters on one column share the hash, so each pair's probes land in
+       one bank on every row and the rate falls to about 0.85 (0.08 with all
+       eight on one column).
+     - The offset is ``(h ^ f) & m`` with aligned ranges, so filters on one
+       column go to different banks. The build side uses the same rule.
+     - The workload run (two filters per column, aligned equal ranges) must
+       reach 950 rows per 1,000 cycles. All-zero keys are tested too.
+   * - 3
+     - serious
+     - ``res_ready`` falls for one cycle while a result is offered. With
+       ready feeding only a register the retire unit either loses a row or
+       offers one every other cycle.
+     - Two-entry result output. ``res_ready`` drives both load enables, and
+       the retire unit sees a registered free flag.
+     - Run with ``res_ready`` random every cycle (each row once and in
+       order), and the workload run with ``res_ready`` high.
+   * - 4
+     - serious
+     - At depth 4 a row with five probes in one bank needs five credits and
+       never leaves.
+     - Per-lane dispatch with a sent mask, so a row can leave over several
+       cycles.
+     - Directed rows with 5 and 8 probes to one bank, at the built depth and
+       at depth 4.
+   * - 5
+     - serious
+     - With a six-cycle credit loop each probe holds a credit for six cycles,
+       and depth 4 reaches only about 0.74 rows a cycle.
+     - Four-cycle loop: the slice writes the queue straight from the channel
+       with the rank sent alongside, and no repeater register sits on the
+       request or credit paths.
+     - Throughput at depths 4 and 8 from the RTL, beside the cycle model's
+       figure (the throughput script).
+   * - 6
+     - serious
+     - Empty-mask rows arrive into an empty window. Each is complete at once,
+       so its head read starts on the edge that writes its sideband and it
+       leaves with the previous owner's sideband.
+     - A window entry is visible to the retire check only from the second
+       cycle after its allocation.
+     - A stream of empty-mask rows into an empty window, and single ones at
+       idle. The register-file model returns a corrupt word for a read at
+       the write edge, so the fault cannot pass unseen.
+   * - 7
+     - serious
+     - An APB write is in flight when a 20 ns core reset starts. The APB side
+       sees the reset late and answers with an error, but the core has left
+       reset, still sees the request and does the write. An access just after
+       reset gets an error from a stale flag.
+     - Core reset at least five ``apb_pclk`` periods. After reset the core
+       acts on a request only once it has seen it low. The error window is
+       defined by the synchronized flag, and ``apb_pslverr`` tells whether
+       the access took effect.
+     - Core reset at its minimum length in each cycle of an APB handshake,
+       and an APB access in the first cycle after the reset ends.
+   * - 8
+     - serious
+     - A one-cycle ``rst_n`` pulse in mid-traffic. The top restarts with full
+       credits while the slices still run, a pop from before the reset is
+       counted, a bank holds one credit too many and later loses a probe.
+     - The top's dispatch, credit and window logic is held until every slice
+       has been in reset at least four cycles and has left it.
+     - A one-cycle ``rst_n`` pulse and one of minimum length in each cycle of
+       a probe burst, with later traffic checked against the predictor.
+   * - 9
+     - minor
+     - The 770 ps logic budget left out the scan flop's clock-to-output,
+       about 50 ps of OCV between levels and the 40 ps skew share, so slice
+       port budgets taken from it would be 100 ps too kind.
+     - Budgets by path class: about 700 ps within a level and 660 ps between
+       levels. SRAM hold padding ahead of the address multiplexer.
+     - Placed timing at SS by path class at both levels, and the slice port
+       budgets derived from the between-level figure (plan, Constraints and
+       budgets).
+   * - 10
+     - minor
+     - Installs to addresses 0, 32, 64 and so on all hit one bank. A second
+       install arrives before the first is written, and one is lost.
+     - ``wr_done`` from each slice and one install in flight per slice.
+     - Back-to-back installs to one bank while probes use it, then probes of
+       those blocks.
+   * - 11
+     - minor
+     - Ready registers with a synchronous reset stay high until the first edge
+       after ``rst_n`` falls, so a transfer is taken on that edge and lost.
+     - Ready registers take the synchronizer's asynchronous reset and stay off
+       the chains.
+     - Reset asserted while rows and installs are offered, checking that no
+       transfer is taken once ``rst_n`` is low.
+   * - 12
+     - minor
+     - Slices stand flush with the die edges and M7 runs vertically, so a die
+       pin facing a slice cannot be reached. The result pins do not fit the
+       east edge's upper half, and the ECO's install bus shares the west band
+       edge with APB and scan.
+     - Pin windows on the band's edges, a 40 um band, the ECO's install
+       window reserved on the west.
+     - The floorplan check in CI holds each pin to its window and edge.
+   * - 13
+     - minor
+     - Counted from its units the top holds about 26,000 cells, not 17,000.
+     - The trial synthesis counts each level, and the plan's size table is
+       corrected from it.
+     - Cell counts of the first synthesis in the run table.
+   * - R2-1
+     - serious
+     - The build side sends the last blocks A, B and C of a filter to slice 0.
+       C waits behind A and B, already accepted. A row accepted just after
+       C's handshake reads its bank before C is written, misses and drops a
+       matching row. Nothing tells the user when an install is in the bank.
+     - The order of a probe and an install of one block is free while the
+       install is in flight. ``STATUS.ins_busy`` is set from acceptance until
+       the last write is in its bank, and the build side waits for a read
+       that returns 0 before it sends dependent rows.
+     - Back-to-back installs, then ``STATUS`` polled until ``ins_busy`` reads
+       0, then probes of every installed block, which must hit.
+   * - R2-2
+     - serious
+     - The core synchronizer releases, ``row_ready`` rises at the next edge
+       and a row is taken while the slices, window and dispatch are still
+       held in reset. If the window leaves reset later, the row's entry is
+       cleared and its result never comes.
+     - The ready registers keep their asynchronous reset, and their next
+       value is held at 0 until the top's logic runs, which is after the
+       slices have left reset.
+     - A row and an install offered from the first cycle after every reset,
+       each of which must produce its result or its write.

@@ -1,0 +1,325 @@
+Fluorspar-RFP plan
+==================
+
+Fluorspar-RFP tests each row of a table scan against up to eight blocked Bloom
+filters and passes the row on with one hit bit per filter. The top level
+``rfp`` hashes the four key columns, forms one probe per active filter and
+sends the probes to four filter slices. Each slice (``rfp_slice``, hardened
+once and placed four times as ``u_slice0`` to ``u_slice3``) holds 2,048 blocks
+of 64 bits in eight single-port SRAM banks, queues the probes per bank, reads
+the blocks and tests four bits of each. The top collects the hit bits in a
+64-row window and releases the rows in arrival order. The unit runs at
+1.125 GHz in ASAP7, and the chip holds four of them, one per HBM3E stack.
+
+What the ports and registers show is specified in the interface document
+(Fluorspar-RFP interface). This plan says how the unit does it, and derives
+its sizes and budgets.
+
+Data flow
+---------
+
+A probe names one block and four bit positions in it. The block address has
+13 bits. Bits [1:0] pick the slice and bits [4:2] the bank in the slice, so
+that consecutive blocks of a filter range spread over all 32 banks. Bits
+[12:5] are the row in the bank. Probe lane f always carries filter f, so the
+filter number travels as the lane number through both crossbars and is never
+sent.
+
+The pipeline of a row that meets no bank conflict is below. Cycle 1 is the
+cycle after the edge at which ``row_valid`` and ``row_ready`` are both high,
+and "register X in cycle k" means that X holds the row during cycle k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - cycle
+     - register
+     - work in the cycle
+   * - 1
+     - port register
+     - tag allocation, sideband write and window allocation; the row moves to
+       the row register
+   * - 2
+     - row register
+     - H3 hash of the four columns
+   * - 3
+     - hash register
+     - column select, block address and positions of the eight probes
+   * - 4
+     - probe register
+     - credit check per bank, rank of each lane among the lanes to its bank
+   * - 5
+     - dispatch register
+     - drives the request channel; the slice writes the bank queue entry
+   * - 6
+     - bank queue head
+     - grant stage and bank arbiter; pop; SRAM address taken at the end
+   * - 7
+     - SRAM output
+     - bit test; result lane register; the top registers the pop pulse
+   * - 8
+     - result lane register
+     - result crossbar and window update
+   * - 9
+     - window entry
+     - retire check of the head row, sideband read data at the SRAM output
+   * - 10
+     - result register
+     - ``res_valid`` is high
+
+The latency is 10 cycles against the bound of 16, so a register may later be
+added on the result return path (cycles 7 to 8), where it costs latency but no
+credit. Stages 1 to 3 are elastic: the row, hash and probe registers each have
+a skid register beside them and a registered ready, so a dispatch stall moves
+back one stage a cycle and no ready path spans more than one stage. The
+dispatch register has no stall, because the credits guarantee room in every
+bank queue.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - level
+     - job
+   * - ``rfp_row_in``
+     - top
+     - port register and skid, window occupancy and tag allocation, sideband
+       write, row register
+   * - ``rfp_hash``
+     - top, 4 copies
+     - H3 hash of one key column, 37 bits kept, combinational
+   * - ``rfp_probe_gen``
+     - top
+     - hash register, per-filter column select, block address and positions,
+       probe register
+   * - ``rfp_dispatch``
+     - top
+     - credit counters, per-lane dispatch with a sent mask, dispatch register
+   * - ``rfp_return``
+     - top
+     - result crossbar, four slices into eight filter lanes
+   * - ``rfp_retire``
+     - top
+     - 64-row window, sideband SRAMs, in-order release, counters, result port
+   * - ``rfp_install``
+     - top
+     - install port register and skid, one install in flight per slice
+   * - ``rfp_regs``
+     - top
+     - descriptors, ``CTRL``, ``STATUS``, the read multiplexer
+   * - ``rfp_apb``
+     - top
+     - APB slave and its four-phase crossing to the core clock
+   * - ``rfp_reset_ctrl``
+     - top
+     - core reset synchronizer, slice reset pipeline, release of the top
+   * - ``rfp_slice``
+     - partition
+     - bank queues, grant stage, bank arbiters, SRAM banks, bit test, result
+       lanes, install writes
+
+The wrappers are ``rfp_bank_ram`` (``fakeram_256x64``), ``rfp_side_ram``
+(``fakeregfile_64x64``), ``rfp_clock_gate`` (the ICG cell), ``rfp_sync_bit``
+and ``rfp_reset_sync``. The shared sizes, the queue depth ``QUEUE_DEPTH`` and
+the H3 matrix are in the package ``rfp_pkg``.
+
+Hash and probes
+~~~~~~~~~~~~~~~
+
+The H3 matrix is generated in ``rfp_pkg`` by a constant function from the
+xorshift sequence that the interface document gives, so the RTL, the model and
+the testbench use one definition. Only the 37 bits in use are built: 13 for the
+address and 24 for four 6-bit positions. With about 33 set bits a matrix row,
+one column costs about 1,200 two-input XOR gates (fewer with three-input cells)
+in five or six levels.
+
+A filter's block address is ``(base & ~m) | ((h[12:0] ^ f) & m)`` with
+``m = 2^size_log2 - 1``. Four key columns carry eight filters, so two filters
+usually share a column and its hash. Without the XOR with f, two such filters
+with aligned ranges of equal size would land in the same bank on every row
+(finding 2 of the design review). Installs use absolute block addresses, and
+the build side forms them with the same rule.
+
+Dispatch and credits
+~~~~~~~~~~~~~~~~~~~~
+
+The top keeps one credit counter per bank (32 in all), which starts at
+``QUEUE_DEPTH``. In cycle 4, every lane of the row in the probe register that
+is still to be sent looks at its bank. Lanes to one bank are taken in lane
+order: a lane is sent when the number of earlier unsent lanes of the row to
+the same bank (its rank) is below that bank's credit count. The sent lanes are
+added to a sent mask, and the row leaves the probe register when every active
+lane has been sent. Normally the whole row leaves in one cycle. A row with
+more lanes to one bank than that bank has credits leaves over several cycles
+instead of waiting for ever (finding 4).
+
+The request channel is a broadcast of each lane to the four slices, with a
+valid bit and the 3-bit rank per slice and lane. The slice writes each lane
+straight into the queue entry at the bank's tail plus the rank, with no lane
+register, so a bank queue takes up to eight entries in one cycle.
+
+Each pop in a slice returns a credit. The credit loop is four cycles: a credit
+spent by the decision in cycle 4 is popped at the end of cycle 6 at the
+earliest, registered in the slice's ``cred_pop`` output, registered again at
+the top at the end of cycle 7 and usable by the decision in cycle 8. A repeater
+register on the request or credit path would add two cycles to the loop and
+cost about a fifth of the throughput at depth 4 (finding 5), so none is
+allowed.
+
+Filter slice
+~~~~~~~~~~~~
+
+Each bank has a collapsing queue of ``QUEUE_DEPTH`` entries whose entry 0 is
+the head register, so the arbiter reads the head straight from flip-flops. An
+entry holds the filter lane (3 bits), the bank row (8), the positions (24) and
+the tag (6). When the head pops, every entry moves down by one in the same
+cycle as the new entries are written at the tail. The queue entries are
+clock-gated, one gate an entry.
+
+The slice returns results on eight filter lanes, so that the window takes at
+most four writes per filter (one per slice) in a cycle instead of 32. To keep
+that true, at most one bank of a slice may be granted a probe of a given filter
+in a cycle. The grant stage has a rotating priority for each filter over the
+eight banks. A bank whose head loses waits a cycle.
+
+The install register holds one write (bank, row, block). The bank arbiter
+grants its SRAM either to the head probe or to a waiting install write. When
+both wait they take turns. A bank that takes the install write does not ask
+the grant stage that cycle. ``wr_done`` pulses in the cycle after the write
+edge, when the write is in the bank. The top keeps one install in flight per
+slice, so two installs to one bank can never meet inside the slice (finding
+10).
+
+In cycle 7 each filter lane selects the read data of the bank that was granted
+its probe, picks the four position bits and ANDs them into the result lane
+register with the tag.
+
+Retire and the result port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window has 64 entries, addressed by the 6-bit tag that the row took at
+allocation. An entry holds the row's filter mask, a pending mask and a hit
+mask. Allocation loads the mask, sets pending to the mask and clears the hits.
+A result clears its pending bit and records its hit bit, and the retire check
+sees it in the next cycle. The head row is released when its pending mask is
+empty and the result output has room. ``res_pass`` is set when the hit mask
+equals the filter mask (finding 1), so a row with mask 0x03 whose filter 1
+missed fails even though filter 0 hit.
+
+The sideband (128 bits) is written in cycle 1 into two 64x64 register files,
+[63:0] into one and [127:64] into the other. The head read is started one cycle
+early: the read address captured at each edge is the head of the next cycle,
+so the data is at the SRAM output during the retire check. A window entry is
+visible to the retire check only from the second cycle after its allocation
+edge, so its sideband read is captured at least one edge after its write and
+a row with an empty mask never reads its sideband on the edge that writes it
+(finding 6).
+
+The result output is two entries deep, the output register and one skid
+register, and ``res_ready`` drives the load enables of both directly
+(finding 3). The retire unit sees only a registered flag that the skid
+register is free, so a low ``res_ready`` never drops a row and a ready held
+high gives one result a cycle.
+
+The counters count at release: ``ROWS`` by one, ``PROBES[f]`` by the mask bit
+and ``HITS[f]`` by the recorded hit of an active filter.
+
+Installs
+~~~~~~~~
+
+The install port has a port register and a two-entry skid with a registered
+ready. The head install waits until its slice has no install in flight, is sent
+on that slice's write lane, and marks the slice busy until ``wr_done``. The
+installs therefore reach the banks in acceptance order. ``STATUS.ins_busy`` is
+set while any install is in the port register, the skid or a slice, which
+gives the build side the completion point that the interface document
+requires.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 888 ps (1.125 GHz)
+     - 10 ns
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The SDC uses 888 ps, the 1.125 GHz period rounded down to a whole picosecond.
+The modes are ``func``, ``shift`` (scan shift at 100 MHz, ``scan_en`` held at
+1 by case analysis) and ``func_eco``, the functional mode of the ECO database
+with the ECO's port budgets. Scan capture runs at the functional clock, so
+``func`` covers it.
+
+Core reset sequence
+~~~~~~~~~~~~~~~~~~~
+
+``rfp_reset_ctrl`` synchronizes ``rst_n`` (asynchronous assertion,
+synchronous release) and then runs a small counter that restarts at 0 while
+the synchronized reset is low and counts up to 8 after it. The slice reset is
+"counter below 4", registered twice at the top and sent to every slice as an
+ordinary synchronous input. The top's own logic (dispatch, credits, window,
+row and install ports, registers and the core side of the APB crossing) runs
+from the cycle after the counter reaches 8. For any length of the ``rst_n``
+pulse, every slice is therefore in reset for at least four cycles and leaves
+it at least two cycles before the top starts, so no credit pulse or result
+from before the reset is counted after it (finding 8).
+
+The datapath registers have no reset, since ASAP7 has no scan flip-flop with
+one. Control registers use a synchronous reset from the sequence above. The
+registers that drive ``row_ready``, ``ins_ready`` and ``apb_pready``, the
+``run`` flag itself and the reset flag for the APB side take the
+synchronizer's asynchronous reset, so a ready falls with the reset and not at
+the next edge (finding 11). They stay off the scan chains, like the
+synchronizers. Their next value is held at 0 until the top runs, so neither
+port accepts a transfer while the window, credit and dispatch logic is still
+held (second review, case 2).
+
+APB crossing
+~~~~~~~~~~~~
+
+The APB side registers the bus inputs, and in the access phase of an access
+raises a request that crosses to the core clock through a two-flop
+synchronizer. The address, write data and direction are held steady in APB-side
+registers while the request is up. The core side strobes ``rfp_regs``, takes
+the read data two cycles later into a register, and raises an acknowledge that
+crosses back through a two-flop synchronizer. The APB side then ends the access
+with ``apb_pready`` and drops the request, and the core side drops the
+acknowledge. A new request is raised only after the APB side has seen the
+acknowledge low and the bus has left the access phase.
+
+A four-phase handshake recovers when either side is reset alone. The APB side
+learns of a core reset from a flag register in ``rfp_reset_ctrl`` through a
+two-flop synchronizer. While it sees the flag it answers every access, and an
+access whose request is already up, with ``apb_pslverr`` and drops the
+request. After reset the core side acts on a request only once it has seen the
+request low, so a request that was up across a core reset is never served
+late. The shortest core reset is five ``apb_pclk`` periods, which covers the
+flag's synchronizer and the response (finding 7).
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Scan uses eight chains in the ``clk`` domain and one in the ``apb_pclk``
+domain. Each core chain runs through a segment at the top and then through one
+segment in each slice, with a lockup latch at every boundary between segments.
+Synchronizer flip-flops and the asynchronously reset registers stay off the
+chains. The scan ports are in the RTL and tied off there, and the chains are
+stitched after synthesis by location.
+
+Clock gates (``rfp_clock_gate``, test enable on ``scan_en``) gate the bank
+queue entries, the window entries and the descriptor registers.
