@@ -215,8 +215,9 @@ Rows and results
 ----------------
 
 Every accepted row produces exactly one result, and results leave in the order
-in which the rows were accepted. The unit holds up to 64 rows between the two
-ports. A row that meets no bank conflict, with ``res_ready`` high, gives
+in which the rows were accepted. The window holds 64 rows, and with the row port
+and the result output at most 68 accepted rows wait for their transfer at the
+result port. A row that meets no bank conflict, with ``res_ready`` high, gives
 ``res_valid`` at most 16 cycles after the edge that took the row (10 cycles in
 the plan's pipeline). A bank conflict, a full bank queue or an install can
 delay a row without bound in principle, never reorder it.
@@ -312,7 +313,10 @@ APB access
 The port is an APB slave with wait states (``apb_pready``) and errors
 (``apb_pslverr``). Each access crosses to the core clock and back, so it takes
 several ``apb_pclk`` cycles. ``apb_prdata`` and ``apb_pslverr`` are valid in
-the cycle where ``apb_pready`` is high and are 0 otherwise.
+the cycle where ``apb_pready`` is high and are 0 in every other cycle, except
+the ``apb_pclk`` cycle in which ``apb_presetn`` falls. There ``apb_pready``
+falls at once with the reset, while the other two keep their values until the
+next edge.
 
 An access ends with ``apb_pslverr = 1`` and has no effect while the APB side
 sees the core in reset (reads return 0). That window starts at most three

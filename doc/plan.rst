@@ -323,3 +323,241 @@ stitched after synthesis by location.
 
 Clock gates (``rfp_clock_gate``, test enable on ``scan_en``) gate the bank
 queue entries, the window entries and the descriptor registers.
+
+Constraints and budgets
+-----------------------
+
+Each level has one SDC for each mode under ``constraints/``. All four read
+``constraints/rfp_environment.tcl`` for the port drivers, the port loads and
+the OCV derates. The SDCs are in ps and fF, like the ASAP7 Liberty files,
+while the sign-off configurations and the design descriptions keep ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - file
+     - ``clk``
+     - ``apb_pclk``
+   * - ``rfp``
+     - ``func``
+     - ``constraints/rfp_func.sdc``
+     - 888 ps
+     - 10 ns
+   * - ``rfp``
+     - ``shift``
+     - ``constraints/rfp_shift.sdc``
+     - 10 ns
+     - 10 ns
+   * - ``rfp_slice``
+     - ``func``
+     - ``constraints/rfp_slice_func.sdc``
+     - 888 ps
+     - none
+   * - ``rfp_slice``
+     - ``shift``
+     - ``constraints/rfp_slice_shift.sdc``
+     - 10 ns
+     - none
+
+Every clock has 25 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. The SRAM views are typical only, so their
+delays are derated by 10% early and late and their checks by 10% in both
+directions, at every corner. The 218 ps clock-to-output of ``fakeram_256x64``
+then reads as 240 ps and its 50 ps setup and hold as 55 ps. Every port is
+driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF, the clock
+ports included. ``scan_en`` is held at 0 by case analysis in ``func`` and at 1
+in ``shift``.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A stage has 888 - 25 = 863 ps before derates. An unloaded SDFH flip-flop has
+about 52 ps from clock to output at SS, and one that drives a few gates and a
+short wire has 70 to 100 ps with the late derate. We take 90 ps, and a
+register with a large fanout must be duplicated or buffered early. The setup
+of the capturing flip-flop is about 25 ps. Within a level the clocks of a
+path part late in the tree, so OCV costs about 20 ps and neighbouring
+registers see about 20 ps of skew. Between the top and a slice the clocks part
+near the root, so OCV costs about 50 ps and the 40 ps skew share between the
+levels counts in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ps
+     - within a level
+     - between levels
+   * - stage (888 - 25)
+     - 863
+     - 863
+   * - clock to output
+     - 90
+     - 90
+   * - setup
+     - 25
+     - 25
+   * - OCV
+     - 20
+     - 50
+   * - skew
+     - 20
+     - 40
+   * - left for logic and wire
+     - 708, about 700
+     - 658, about 660
+
+An SRAM read starts from the derated 240 ps clock-to-output, so the bit test
+and the result lane mux have 863 - 240 - 20 - 20 = 580 ps, after 20 ps of OCV
+and 20 ps for the setup of the result lane register.
+
+Port budgets at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's budgets are the specification's. An input delay is the time that
+the outside takes after the clock, and an output delay is the time that the
+outside needs before the next edge. Both count from the mean clock arrival at
+the registers, which ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl`` finds
+once the tree is built. The minimum delay is 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - inputs
+     - outputs
+     - clock
+     - ``func``
+     - ``shift``
+   * - rows
+     - ``row_valid``, ``row_data``
+     - ``row_ready``
+     - ``clk``
+     - 355 ps
+     - 4 ns
+   * - results
+     - ``res_ready``
+     - ``res_valid``, ``res_sideband``, ``res_pass``, ``res_hit``
+     - ``clk``
+     - 355 ps
+     - 4 ns
+   * - install
+     - ``ins_valid``, ``ins_block``, ``ins_addr``
+     - ``ins_ready``
+     - ``clk``
+     - 320 ps
+     - 4 ns
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_pclk``
+     - 4 ns
+     - 4 ns
+   * - scan chains 0 to 7
+     - ``scan_en``, ``scan_in[7:0]``
+     - ``scan_out[7:0]``
+     - ``clk``
+     - 100 ps
+     - 4 ns
+   * - scan chain 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``apb_pclk``
+     - 100 ps
+     - 4 ns
+
+A row input therefore has 863 - 355 = 508 ps to its port register, and
+``res_ready`` has the same 508 ps to the load enables of both result
+registers. The chains only capture in ``func``, where ``scan_out`` is not
+sampled, so the scan ports get a token 100 ps there. That is still met when a
+lockup latch, which passes its data only after the falling edge, ends or
+starts a segment. In ``shift`` they are held to the tester's 4 ns like every
+other port.
+
+Resets and the APB crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``apb_presetn`` are asynchronous and reach only their reset
+synchronizers. They are bounded by ``set_max_delay 888 -ignore_clock_latency``
+and have no removal check. The clocks are asynchronous, so every path between
+them is bounded the same way, in both directions, with its hold check cut.
+The request, the acknowledge and the core reset flag pass two-flop
+synchronizers, and the held address, data, direction and read data are sampled
+only behind those synchronizers, at least two ``clk`` cycles or two
+``apb_pclk`` cycles after they were loaded. One core period is therefore
+ample for them to settle, and it is also the specification's longest
+``set_max_delay`` (0.888 ns). No clock groups or full false paths are used,
+because they would drop the bound. The same exceptions stand in ``shift``.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice budgets split the 660 ps between levels over the two sides of each
+boundary path. The first synthesis at SS, with no wires, gave these figures
+for the two heaviest paths.
+
+* Request lanes. The top's dispatch register drives the lanes straight to the
+  slice pins, and the longest wire, to slice 3, is about 300 um or 150 ps
+  buffered. Inside the slice the queue write (rank decode, tail plus rank and
+  the entry select up to the enable of the entry's clock gate) took about
+  440 ps, and the lanes still have to spread from the north band into the bank
+  channels. We give the top 160 ps and the slice 500 ps.
+* Result lanes. The slice drives them from the result lane registers in its
+  north band, so the slice needs little more than a wire to its pins. At the
+  top a result from slice 2 runs about 430 um (220 ps) to the window, and the
+  window update behind it took about 310 ps. We give the slice 100 ps and the
+  top 560 ps.
+
+The slice's own run sees its own clock-to-output, setup and 20 ps of OCV, but
+not the top's register, the extra 30 ps of OCV between levels or the 40 ps
+skew share. The input delay is therefore 90 + 160 + 30 + 40 = 320 ps, which
+leaves the slice 863 - 320 = 543 ps for its 500 ps, its setup and its OCV. The
+output delay is 560 + 25 + 30 + 40 = 655 ps, which we round to 650 ps, so an
+output must leave the slice within 863 - 650 = 213 ps of the clock, which
+covers the 90 ps clock-to-output, 20 ps of OCV and the 100 ps wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - ``func``
+     - ``shift``
+   * - ``req_*``, ``wr_valid``, ``wr_bank``, ``wr_row``, ``wr_block``,
+       ``rst_n``
+     - in
+     - 320 ps
+     - 4 ns
+   * - ``cred_pop``, ``rsp_*``, ``wr_done``
+     - out
+     - 650 ps
+     - 4 ns
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 100 ps
+     - 4 ns
+   * - ``scan_out``
+     - out
+     - 100 ps
+     - 4 ns
+
+The install lanes and the slice reset come from registers in the top's band
+and go straight into slice registers or a synchronous reset tree, so they take
+the request budget with room to spare. The credit pulses and ``wr_done`` are
+registered in the slice and go straight into top registers, so they take the
+result budget with room to spare. The minimum delay is 0 on every slice port,
+so the slice pads its own hold only for data that arrives with its mean clock.
+A top register can be clocked up to 40 ps before that, and where its
+clock-to-output and wire at FF do not make up the difference, the top pads the
+path. The top's hold check reads the slice's timing views, so it sees those
+paths.
+
+The request path is the tight one. The clock-gate enable of a queue entry has
+a setup of about 42 ps instead of 25 ps, so after the first synthesis the
+slice has only about 60 ps left for the lanes' wire from its pins to the
+queues. It must keep that with repair and SLVT where needed. If it cannot, the budget moves to
+the slice only if the top's placed request wire comes in under 160 ps. The
+slice's budgets are not part of the specification's limits, so they stand in
+the slice's own sign-off configuration and are matched in its SDC.

@@ -1,3 +1,4 @@
+// Result crossbar, slice-major lanes to filter-major lanes
 module rfp_return
   import rfp_pkg::*;
 (
@@ -11,5 +12,13 @@ module rfp_return
   output logic [191:0] ret_tag,
   output logic [31:0]  ret_hit
 );
+
+  for (genvar filter = 0; filter < FILTERS; filter++) begin : g_filter
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      assign ret_valid[SLICES*filter + slice] = rsp_valid[FILTERS*slice + filter];
+      assign ret_hit[SLICES*filter + slice] = rsp_hit[FILTERS*slice + filter];
+      assign ret_tag[TAG_BITS*(SLICES*filter + slice) +: TAG_BITS] = rsp_tag[TAG_BITS*(FILTERS*slice + filter) +: TAG_BITS];
+    end
+  end
 
 endmodule

@@ -1,0 +1,57 @@
+# rfp top level, scan shift mode
+
+# clocks, shift at 100 MHz on both
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 25 [get_clocks {clk apb_pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
+
+# The chains shift in this mode, so the scan enable is held high.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/rfp_environment.tcl
+
+# The sideband register files have only a typical view, so they get 10% on delays and checks at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival apb_pclk]
+
+# core ports and chains 0 to 7, the tester's 4 ns
+set core_inputs [get_ports {row_valid row_data[*] res_ready ins_valid ins_block[*] ins_addr[*] scan_en
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {row_ready res_valid res_sideband[*] res_pass res_hit[*] ins_ready
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB ports and chain 8
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[8]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# resets
+# rst_n and apb_presetn are asynchronous and reach only their reset synchronizers, so the release is bounded to one core period.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+# The synchronizers take the release, so the raw resets have no removal check.
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# APB crossing
+# The clocks stay asynchronous while shifting, and the functional crossing paths remain. Same bound as in func.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# The same bound from the core back to the APB side.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+# The clocks are asynchronous, so no hold relation exists across the crossing.
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+# As above, core to APB side.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

@@ -1,0 +1,26 @@
+# rfp, the top level with four slices
+
+# synthesis
+set top rfp
+set blackbox_modules {rfp_slice}
+
+# floorplan
+set band_height 40.0
+set slice_channel 10.0
+set side_master fakeregfile_64x64
+set side_gap 8.0
+set result_column 15.0
+set row_pin_stride 10
+set top_routing_layer M7
+set supply_pin_layer M7
+set macro_boundary die
+set macro_halo {2.0 1.08}
+set tap_distance 40
+
+# placement
+set place_density 0.55
+set repair_setup_at_place 1
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L

@@ -1,0 +1,63 @@
+include = "signoff/rfp_slice.limits.toml"
+design = "designs/rfp_slice.json"
+
+[files]
+synth = "build/rfp_slice/synth.v"
+odb = "build/rfp_slice/final.odb"
+gds = "build/rfp_slice/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rfp_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfp_slice_shift.sdc"]
+
+# The ECO leaves the slice's ports and budgets as they are, so its ECO mode reads the functional constraints.
+[[mode]]
+name = "func_eco"
+sdc = ["constraints/rfp_slice_func.sdc"]
+
+# Port budgets between the levels, derived in the plan under Constraints and budgets.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["req_*", "cred_pop", "rsp_*", "wr_*", "rst_n"]
+modes = ["func", "func_eco"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.650]
+
+# The chains only capture in func, where scan_out is not sampled, so the scan ports get a token budget that a lockup latch at either end of a segment still meets.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "func_eco"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis, so the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches at the ends of the slice's chain segments, where the clock passes to the top's tree"
