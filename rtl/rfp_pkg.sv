@@ -2,7 +2,7 @@
 package rfp_pkg;
 
   // build option, 4 to 10
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
 
   // row and filter sizes
   localparam int FILTERS = 8;
