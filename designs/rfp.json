@@ -67,16 +67,16 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=basic",
-      "+test=backpressure",
-      "+test=bank_conflict",
-      "+test=install",
-      "+test=apb",
-      "+test=reset_traffic",
-      "+test=reset_handshake",
-      "+test=reset_random",
-      "+test=reset_pulse",
+      "+test=workload +seed=1",
+      "+test=basic +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=bank_conflict +seed=4",
+      "+test=install +seed=5",
+      "+test=apb +seed=6",
+      "+test=reset_traffic +seed=7",
+      "+test=reset_handshake +seed=8",
+      "+test=reset_random +seed=9",
+      "+test=reset_pulse +seed=10",
       "+test=vectors"
     ]
   },
