@@ -234,7 +234,11 @@ Installs
 --------
 
 Installs are written in the order in which they are accepted, so of two
-installs to one block the later one stands.
+installs to one block the later one stands. Every install is in its bank at
+most 64 cycles after its handshake, whatever the row traffic, because a bank
+that has both a probe and an install waiting serves them in turn. A row
+accepted 64 or more cycles after an install's handshake therefore sees the
+installed block.
 
 A probe and an install of the same block meet in a free order while the
 install is in flight. An install is in flight from the edge that takes it until
