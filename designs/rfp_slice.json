@@ -66,6 +66,7 @@
       "+test=reset_handshake +seed=8",
       "+test=reset_random +seed=9",
       "+test=reset_pulse +seed=10",
+      "+test=saturate +seed=11",
       "+test=vectors"
     ]
   },

@@ -254,7 +254,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Addresses not listed read 0 and
-ignore writes, without an error. Reserved bits read 0.
+ignore writes, and a write to a read-only register has no effect, in both
+cases without an error. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1

@@ -324,6 +324,99 @@ stitched after synthesis by location.
 Clock gates (``rfp_clock_gate``, test enable on ``scan_en``) gate the bank
 queue entries, the window entries and the descriptor registers.
 
+Sizes
+-----
+
+The queue depth sets the size of a slice. The first synthesis of each level
+(Yosys, ASAP7 LVT at SS, with ABC's buffers) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``QUEUE_DEPTH``
+     - cells
+     - flip-flops
+     - cell area
+   * - ``rfp_slice``
+     - 4
+     - 25,979
+     - 1,829
+     - 2,758 um2
+   * - ``rfp_slice``
+     - 6
+     - 36,405
+     - 2,501
+     - 4,059 um2
+   * - ``rfp_slice``
+     - 8
+     - 44,321
+     - 3,173
+     - 5,054 um2
+   * - ``rfp`` (slices as blocks)
+     - any
+     - 40,330
+     - 5,907
+     - 5,034 um2
+
+Most of a slice is its bank queues, where every entry selects among eight
+lanes and its neighbour, so the cells grow with the depth. Depth 4 comes
+nearest the 27,000 cells planned for a slice, and the RTL still releases 967
+rows per 1,000 cycles at that depth (the cycle model gives 966), so the build
+uses ``QUEUE_DEPTH = 4``. The top's own logic is larger than first planned
+(design review, finding 13). Its elastic stages hold about 2,500 flip-flops
+and its 64-row window with the result decode about 18,000 cells. The whole
+unit therefore comes to about 4 x 27,000 + 41,000 = 149,000 cells after
+placement, against the 125,000 first estimated.
+
+Floorplan
+---------
+
+The slice is a landscape rectangle of 147.96 x 106.38 um (1.39:1), whose
+core of 146.88 x 105.30 um holds the cells and the eight banks at 53.7%
+utilization, counted as (cell area + macro area) / core area on the scan
+netlist. The banks stand in two rows of four along the south edge. In each row
+two pairs face each other across a 40 um logic channel: the left bank of a pair
+is mirrored so that its pins, which the kit puts on the left edge on M4, face
+right, and the right bank is unmirrored so that its pins face left. The two
+inner banks of a row stand back to back. Each channel holds the queues,
+arbiters and bit tests of the four banks around it, right at their pins. A
+band of about 21 um along the north edge holds the lane decode, the grant
+stage, the result lanes and the install register. Every slice pin is on the
+north edge on M5, and the slice routes on M1 to M6 with its supply pins on M6.
+
+The top is a 2 x 2 array of slices under a 40 um logic band along the north
+edge, on a die of 305.64 x 262.71 um. Slices 0 and 1 lie directly below the
+band and slices 2 and 3 below them, all unrotated, so that the pins of slices 2
+and 3 face the 10 um channel between the slice rows. The channels are 9.72 um
+(vertical) and 9.99 um (horizontal) and hold only buffers and taps. The band
+runs from the APB and register logic at the west end, through the row
+registers and hashes under their pins, the probe generators and the dispatch
+in the middle, to the retire unit and the sideband register files at the east
+end beside the result pins. The dispatch registers that drive the request
+lanes are held in a fence at the band's south edge above the vertical channel,
+because their wires to slices 2 and 3 cross slice 1, where no buffer can
+stand, and must leave from the shortest point.
+
+Slices stand flush with the die edges, so a die pin facing a slice cannot be
+reached. The pins therefore sit in windows on the band's edges: rows on the
+north edge with ``clk`` and ``rst_n`` at its centre, results on the east edge,
+APB and scan on the west edge with the ECO's install window kept free beside
+them, and the base install pins on the south die edge at the mouth of the
+vertical channel.
+
+Clock tree
+----------
+
+The plan gives the unit at most 595 ps of insertion and 100 ps of skew over
+every register, and splits them as 250 ps from ``clk`` to the slice clock
+pins, 300 ps inside a slice and 45 ps of margin, and as 40 ps of skew within
+a slice, 40 ps between the top's registers and the slices' and 20 ps of
+margin. Each level's tree is built with ``clock_tree_synthesis`` on M5 wire
+estimates and BUFx12-class buffers. The SRAM clock pins are kept off the
+macro tree and hung on the register tree afterwards. The top's tree is
+balanced to the slices' measured insertion.
+
 Constraints and budgets
 -----------------------
 

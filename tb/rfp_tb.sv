@@ -8,6 +8,7 @@ module rfp_tb;
   localparam int LATENCY_BOUND = 16;
   localparam int READY_BOUND = 16;
   localparam int HELD_ROWS = 68;
+  localparam int INSTALL_BOUND = 64;
   localparam realtime CORE_RESET_NS = 50.0;
   localparam realtime APB_RESET_NS = 20.0;
   localparam realtime APB_PERIOD_NS = 10.0;
@@ -181,6 +182,8 @@ module rfp_tb;
   int latency_max = 0;
   int filter_checks = 0;
   int filter_unchecked = 0;
+  int bound_checks = 0;
+  bit outcome_by_bound = 1'b0;
   int cover_pass_inactive_miss = 0;
   int cover_fail_active_hit = 0;
   int cover_empty_mask = 0;
@@ -219,6 +222,7 @@ module rfp_tb;
   logic [12:0] log_addr [$];
   logic [63:0] log_value [$];
   bit log_maybe [$];
+  longint log_cycle [$];
   int history [BLOCKS][$];
   int ins_count = 0;
   int settled = 0;
@@ -297,15 +301,23 @@ module rfp_tb;
     return r;
   endfunction
 
-  // outcomes that the filter memory allows for one probe: bit 1 hit, bit 0 miss
-  function automatic bit [1:0] probe_outcomes(logic [12:0] block, logic [HASH_BITS-1:0] h, int row_settled);
+  // Outcomes that the filter memory allows for one probe: bit 1 hit, bit 0 miss. An install
+  // is certain for the row once a STATUS read has covered it or once the row was accepted
+  // INSTALL_BOUND cycles or more after its handshake. The second case sets outcome_by_bound.
+  function automatic bit [1:0] probe_outcomes(logic [12:0] block, logic [HASH_BITS-1:0] h, int row_settled,
+                                              longint row_cycle);
     bit [1:0] outcomes;
     int entry;
     outcomes = 2'b00;
     for (int k = history[block].size() - 1; k >= 0; k--) begin
       entry = history[block][k];
       outcomes[bit_test(log_value[entry], h) ? 1 : 0] = 1'b1;
-      if (entry < row_settled && !log_maybe[entry]) return outcomes;
+      if (log_maybe[entry]) continue;
+      if (entry < row_settled) return outcomes;
+      if (row_cycle - log_cycle[entry] >= INSTALL_BOUND) begin
+        outcome_by_bound = 1'b1;
+        return outcomes;
+      end
     end
     return 2'b11;
   endfunction
@@ -314,12 +326,13 @@ module rfp_tb;
     bit [1:0] outcomes;
     desc_t d;
     logic [HASH_BITS-1:0] h;
+    outcome_by_bound = 1'b0;
     if (r.desc_any[f]) return 2'b11;
     outcomes = 2'b00;
     for (int i = 0; i < int'(r.desc_count[f]); i++) begin
       d = r.desc[f][i];
       h = r.hash[d[1:0]];
-      outcomes |= probe_outcomes(block_of(d, h, f), h, int'(r.settled));
+      outcomes |= probe_outcomes(block_of(d, h, f), h, int'(r.settled), longint'(r.accept_cycle));
     end
     return outcomes;
   endfunction
@@ -355,6 +368,7 @@ module rfp_tb;
         continue;
       end
       filter_checks++;
+      if (outcome_by_bound) bound_checks++;
       if (res_hit[f] !== outcomes[1])
         fail($sformatf("res_hit[%0d] = %b, expected %b (row id %0d, mask %h)", f, res_hit[f], outcomes[1],
                        r.data[287:256], mask));
@@ -500,6 +514,7 @@ module rfp_tb;
         log_addr.push_back(ins_addr);
         log_value.push_back(ins_block);
         log_maybe.push_back(1'b0);
+        log_cycle.push_back(cycle);
         history[ins_addr].push_back(ins_count);
         ins_count++;
         last_ins_cycle = cycle;
@@ -1109,6 +1124,7 @@ module rfp_tb;
   task automatic report_statistics();
     note($sformatf("rows accepted %0d, results %0d, filter results checked %0d, ambiguous %0d",
              rows_accepted, results_taken, filter_checks, filter_unchecked));
+    note($sformatf("filter results decided by the age of an install %0d", bound_checks));
     note($sformatf("rows without bank conflicts %0d, their largest latency %0d cycles, most rows held %0d",
              sparse_checked, latency_max, occupancy_max));
     note($sformatf("APB accesses: %0d normal, %0d with apb_pslverr, %0d ended by an APB reset",
@@ -1240,6 +1256,8 @@ module rfp_tb;
     longint first_results;
     longint first_cycle;
     longint released;
+    real rate;
+    real rate_floor;
     bit dry;
     max_cycles = 60000;
     install_range(0, 1024, 2);
@@ -1260,8 +1278,15 @@ module rfp_tb;
     released = results_taken - first_results;
     feeding_workload = 1'b0;
     if (dry) fail("row source ran dry in the measured window");
-    note($sformatf("FIGURE rows_per_kcycle %0.1f", real'(released) * 1000.0 / real'(cycle - first_cycle)));
+    rate = real'(released) * 1000.0 / real'(cycle - first_cycle);
+    note($sformatf("FIGURE rows_per_kcycle %0.1f", rate));
     note($sformatf("released %0d rows in %0d cycles", released, cycle - first_cycle));
+
+    // The interface gives the rate at depths 4 and 8 only.
+    rate_floor = config_value == 4 ? 900.0 : config_value == 8 ? 950.0 : 0.0;
+    if (rate_floor == 0.0) note($sformatf("no rate is given for queue depth %0d, so it is not checked", config_value));
+    else if (rate < rate_floor) fail($sformatf("%0.1f rows per 1,000 cycles at queue depth %0d, below %0.0f", rate,
+                                          config_value, rate_floor));
     check_counters_exact();
     apb_check(REG_STATUS);
 
@@ -1539,6 +1564,215 @@ module rfp_tb;
       wait_drained();
     end
     if (cover_new_block_seen < 90) fail("too few probes of freshly installed blocks");
+    check_counters_exact();
+  endtask
+
+  // Size-2 descriptors take only the slice from the hash, so with these bases all eight
+  // filters of a row read distinct blocks of one bank, and the keys pick the slice.
+  function automatic int probe_block(int f, int slice, int bank);
+    return 32 * (8 + f) + 4 * bank + slice;
+  endfunction
+
+  task automatic point_filters(int bank);
+    for (int f = 0; f < FILTERS; f++) set_desc(f, make_desc(f % 4, probe_block(f, 0, bank), 2));
+  endtask
+
+  // a random key whose hash has the given low bits
+  function automatic logic [63:0] steered_key(int bits, int value);
+    logic [63:0] key;
+    logic [HASH_BITS-1:0] h;
+    for (int i = 0; i < 1000; i++) begin
+      key = {$urandom, $urandom};
+      h = h3(key);
+      if ((int'(h[2:0]) & ((1 << bits) - 1)) == value) return key;
+    end
+    fail($sformatf("no key found with hash bits %0d of %0d", value, bits));
+    return key;
+  endfunction
+
+  // filter f reads slice h[1:0] ^ f[1:0], so each column gets its own steering
+  function automatic logic [3:0][63:0] slice_keys(int slice);
+    logic [3:0][63:0] keys;
+    for (int c = 0; c < 4; c++) keys[c] = steered_key(2, slice ^ c);
+    return keys;
+  endfunction
+
+  // as slice_keys, with hash bit 2 of column c set to high[c]
+  function automatic logic [3:0][63:0] pair_keys(int slice, logic [3:0] high);
+    logic [3:0][63:0] keys;
+    for (int c = 0; c < 4; c++) keys[c] = steered_key(3, 4 * int'(high[c]) + (slice ^ c));
+    return keys;
+  endfunction
+
+  // Size-3 descriptors send filter f to the bank of the base's pair whose low bit is hash
+  // bit 2 xor f[2]. Bank near takes three probes and a fourth one cycle later, while its
+  // neighbour far holds the same filter at its head and wins the grant, because near took
+  // that filter last. The fourth probe is then written at the top of a queue whose head
+  // stayed where it was.
+  task automatic fill_queue(int slice, int pair, int near_low, int install_gap);
+    logic [3:0] near;
+    logic [3:0] far;
+    logic [3:0][63:0] keys;
+    int target;
+    int first_bound;
+    logic [63:0] previous;
+    desc_t d;
+    near = {4{1'(near_low)}};
+    far = ~near;
+    keys = pair_keys(slice, near);
+    d = make_desc(0, 32 * 8 + 8 * pair, 3);
+    target = int'(block_of(d, h3(keys[0]), 0));
+    previous = scene_block[target];
+    wait_drained();
+    push_row(make_row(8'h01, pair_keys(slice, near), next_sideband()));
+    wait_drained();
+    wait_cycles(8);
+    install(target, ~previous, install_gap);
+    install(32 * 41 + 4 * ((2 * pair + 2) % 8) + slice, random_block(2));
+
+    // filters 4-5 and 0-1 into far, then three probes and one more into near
+    push_row(make_row(8'h30, pair_keys(slice, near), next_sideband()));
+    push_row(make_row(8'h03, pair_keys(slice, far), next_sideband()));
+    push_row(make_row(8'h07, keys, next_sideband()));
+    push_row(make_row(8'h08, pair_keys(slice, near), next_sideband()));
+    wait_drained();
+
+    // the installed block, read only after INSTALL_BOUND cycles
+    wait_cycles(INSTALL_BOUND);
+    first_bound = bound_checks;
+    push_row(make_row(8'h01, {4{find_key_for_block(0, d, target, scene_block[target], previous)}}, next_sideband()));
+    wait_drained();
+    if (bound_checks == first_bound) fail($sformatf("install to block %h not checked by its age", target));
+  endtask
+
+  // rows with 4, 5 and 8 probes in one bank, each into an idle unit
+  task automatic conflict_sweep(int slice);
+    logic [7:0] masks [4];
+    masks = '{8'h0F, 8'hF0, 8'h1F, 8'hFF};
+    foreach (masks[i]) begin
+      wait_drained();
+      wait_cycles(8);
+      push_row(make_row(masks[i], slice_keys(slice), next_sideband()));
+    end
+    wait_drained();
+  endtask
+
+  // One bank kept busy by rows whose eight probes all read it, while installs go back to
+  // back to its probed blocks, to other banks of its slice and to the next slice. Each
+  // install to a probed block flips it between all zeros and all ones, so every row
+  // accepted INSTALL_BOUND cycles after the handshake tells the new block from the old.
+  task automatic saturate_bank(int slice, int bank);
+    int target;
+    int first_bound;
+    int waited;
+    bit stop;
+    first_bound = bound_checks;
+    stop = 1'b0;
+    fork
+      while (!stop) begin
+        if (row_src_q.size() + expect_q.size() < 16) push_row(make_row(8'hFF, slice_keys(slice), next_sideband()));
+        else @(negedge clk);
+      end
+      begin
+        wait_cycles(24);
+        for (int f = 0; f < FILTERS; f++) begin
+          target = probe_block(f, slice, bank);
+          install(target, ~scene_block[target]);
+          install(32 * (16 + f) + 4 * ((bank + 1 + f % 7) % 8) + slice, random_block(2));
+          if (f % 2 == 1) install(32 * (16 + f) + 4 * bank + (slice + 1) % 4, random_block(2));
+        end
+
+        // Rows keep coming for a while even when the installs stall, so that a starved
+        // install shows as a wrong result rather than as a hang.
+        waited = 0;
+        while ((ins_src_q.size() != 0 || ins_valid) && waited < 600) begin
+          @(negedge clk);
+          waited++;
+        end
+        wait_cycles(INSTALL_BOUND + 100);
+        stop = 1'b1;
+      end
+    join
+    wait_drained();
+    if (bound_checks - first_bound < 16)
+      fail($sformatf("slice %0d bank %0d: only %0d results checked against installs by their age", slice, bank,
+                     bound_checks - first_bound));
+  endtask
+
+  // Size-5 descriptors spread each filter over all 32 banks, and the keys keep every probe
+  // of a row in one slice, so that slice's banks compete for the filter lanes while
+  // installs go to it back to back. Each installed block is then read by a row accepted
+  // INSTALL_BOUND cycles or more after the last handshake.
+  task automatic crowd_slice(int slice);
+    int targets [$];
+    logic [63:0] previous [$];
+    int f;
+    int waited;
+    int first_bound;
+    bit stop;
+    desc_t d;
+    for (int k = 0; k < FILTERS; k++) set_desc(k, make_desc(k % 4, 32 * (24 + k), 5));
+    for (int k = 0; k < 64; k++) targets.push_back(32 * (24 + k / 8) + 4 * (k % 8) + slice);
+    targets.shuffle();
+    stop = 1'b0;
+    fork
+      while (!stop) begin
+        if (row_src_q.size() < 4)
+          push_row(make_row($urandom_range(3) == 0 ? random_mask() : 8'hFF, slice_keys(slice), next_sideband()));
+        else @(negedge clk);
+      end
+      begin
+        wait_cycles(24);
+        for (int i = 0; i < 24; i++) begin
+          previous.push_back(scene_block[targets[i]]);
+          install(targets[i], ~scene_block[targets[i]]);
+        end
+        waited = 0;
+        while ((ins_src_q.size() != 0 || ins_valid) && waited < 600) begin
+          @(negedge clk);
+          waited++;
+        end
+        wait_cycles(INSTALL_BOUND + 40);
+        stop = 1'b1;
+      end
+    join
+    first_bound = bound_checks;
+    foreach (previous[i]) begin
+      f = targets[i] / 32 - 24;
+      d = make_desc(f % 4, 32 * (24 + f), 5);
+      push_row(make_row(8'h01 << f, {4{find_key_for_block(f, d, targets[i], scene_block[targets[i]], previous[i])}},
+                        next_sideband()));
+    end
+    wait_drained();
+    if (bound_checks - first_bound < previous.size())
+      fail($sformatf("slice %0d: %0d of %0d installed blocks checked by their age", slice, bound_checks - first_bound,
+                     previous.size()));
+  endtask
+
+  task automatic test_saturate();
+    install_range(0, 2048, 2);
+    for (int bank = 0; bank < 8; bank++)
+      for (int slice = 0; slice < 4; slice++)
+        for (int f = 0; f < FILTERS; f++) install(probe_block(f, slice, bank), f % 2 == 1 ? '0 : '1);
+    for (int block = 32 * 24; block < 32 * 32; block++) install(block, $urandom_range(1) ? '1 : '0);
+    settle_installs();
+    for (int slice = 0; slice < 4; slice++) crowd_slice(slice);
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int f = 0; f < FILTERS; f++) set_desc(f, make_desc(f % 4, 32 * (8 + f) + 8 * pair, 3));
+      // An install gap of 4 brings the install to near in the cycle of the lost grant, so it
+      // waits three cycles with the next install to that slice queued behind it.
+      for (int slice = 0; slice < 4; slice++) begin
+        fill_queue(slice, pair, 0, 4);
+        fill_queue(slice, pair, 1, 4);
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      point_filters(bank);
+      for (int slice = 0; slice < 4; slice++) begin
+        conflict_sweep(slice);
+        saturate_bank(slice, bank);
+      end
+    end
     check_counters_exact();
   endtask
 
@@ -1968,6 +2202,7 @@ module rfp_tb;
       "backpressure": test_backpressure();
       "bank_conflict": test_bank_conflict();
       "install": test_install();
+      "saturate": test_saturate();
       "apb": test_apb();
       "reset_traffic": test_reset_traffic();
       "reset_handshake": test_reset_handshake();
