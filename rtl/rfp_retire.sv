@@ -72,8 +72,8 @@ module rfp_retire
           tag_low[k] = tag[2:0] == 3'(k);
         end
         for (int e = 0; e < WINDOW; e++) begin
-          result_seen[e][f] = result_seen[e][f] | (tag_high[e/8] && tag_low[e%8]);
-          result_hit[e][f] = result_hit[e][f] | (tag_high_hit[e/8] && tag_low[e%8]);
+          result_seen[e] = result_seen[e] | (FILTERS'(tag_high[e/8] && tag_low[e%8]) << f);
+          result_hit[e] = result_hit[e] | (FILTERS'(tag_high_hit[e/8] && tag_low[e%8]) << f);
         end
       end
     end

@@ -53,12 +53,12 @@ module rfp_slice
 
   // Lane l never has a rank above l, because the rank counts the earlier lanes
   // of the row to the same bank, so rank bits that are always 0 are not read.
-  localparam logic [2:0] RANK_MASK [LANES] = '{3'd0, 3'd1, 3'd3, 3'd3, 3'd7, 3'd7, 3'd7, 3'd7};
+  localparam logic [3*LANES-1:0] RANK_MASK = {3'd7, 3'd7, 3'd7, 3'd7, 3'd3, 3'd3, 3'd1, 3'd0};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int r = 0; r < LANES; r++) begin
-        rank_onehot[LANES*l + r] = (r <= l) && ((req_rank[3*l +: 3] & RANK_MASK[l]) == 3'(r));
+        rank_onehot[LANES*l + r] = (r <= l) && ((req_rank[3*l +: 3] & RANK_MASK[3*l +: 3]) == 3'(r));
       end
     end
   end
@@ -190,8 +190,10 @@ module rfp_slice
   logic [LANES*BANKS-1:0] read_grant;
 
   always_ff @(posedge clk) begin
-    read_pos <= head_pos;
-    read_tag <= head_tag;
+    for (int b = 0; b < BANKS; b++) begin
+      read_pos[b] <= head_pos[b];
+      read_tag[b] <= head_tag[b];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Landing checks, run by `make ci`. Independent steps run side by side; each step's
+# log is in build/ci/<step>.log and the last line counts passed and failed steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "PASS $name $((SECONDS - start)) s" | tee -a "$out/steps.txt"
+  else
+    echo "FAIL $name $((SECONDS - start)) s (see $out/$name.log)" | tee -a "$out/steps.txt"
+  fi
+}
+
+# sign-off of the sources, at each level
+function_checks() {
+  step rfp_function signoff run signoff/rfp.toml --only lock,design,bench,coverage,mutants --out "$out/rfp_function"
+  step slice_function signoff run signoff/rfp_slice.toml --only lock,design,bench,coverage,mutants --out "$out/slice_function"
+}
+
+# model of the specification
+model_checks() {
+  step model python3 -m pytest -q model/test_rfp_model.py
+}
+
+# the slice through global placement, then its floorplan and early checks
+slice_flow() {
+  step slice_flow make ci-flow
+  step slice_floorplan openroad -exit -no_init -threads 4 checks/floorplan.tcl -level rfp_slice -db build/rfp_slice/gplace.odb
+  step slice_early signoff run signoff/rfp_slice.toml --early build/rfp_slice/gplace.odb --out "$out/slice_early"
+}
+
+# the top's synthesized netlist against its constraints
+top_early() {
+  step top_synth make rfp-synth
+  step top_early signoff run signoff/rfp.toml --early build/rfp/synth.v --out "$out/rfp_early"
+}
+
+function_checks &
+model_checks &
+slice_flow &
+top_early &
+wait
+
+passed=$(grep -c '^PASS' "$out/steps.txt")
+failed=$(grep -c '^FAIL' "$out/steps.txt")
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
