@@ -33,7 +33,7 @@ model_checks() {
 # the slice through global placement, then its floorplan and early checks
 slice_flow() {
   step slice_flow make ci-flow
-  step slice_floorplan openroad -exit -no_init -threads 4 checks/floorplan.tcl -level rfp_slice -db build/rfp_slice/gplace.odb
+  step slice_floorplan env LEVEL=rfp_slice ODB=build/rfp_slice/gplace.odb openroad -exit -no_init -threads 4 checks/floorplan.tcl
   step slice_early signoff run signoff/rfp_slice.toml --early build/rfp_slice/gplace.odb --out "$out/slice_early"
 }
 
