@@ -1,4 +1,4 @@
-# Fluorspar-RFP implementation: synthesis through placement for the slice and the top
+# Fluorspar-RFP implementation: synthesis to GDS for the slice and the top
 
 export TMPDIR := /tmp
 
@@ -10,9 +10,16 @@ STAMP := python3 flow/stamp.py
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/libs.tcl flow/setup.tcl $(wildcard constraints/*.tcl)
 
-.PHONY: all ci-flow clean-flow
+.PHONY: all ci ci-flow clean-flow rfp_slice-abstract
 
-all: rfp_slice-place rfp_slice-image rfp-place rfp-image
+# stage targets are names, never files to remove
+.SECONDARY:
+
+all: rfp_slice-gds rfp_slice-image rfp-gds rfp-image
+
+# landing checks, the README's test command
+ci:
+	bash scripts/ci.sh
 
 # The slice through global placement, with its checks
 ci-flow: rfp_slice-gplace
@@ -43,11 +50,58 @@ rfp-floorplan: rfp-synth rfp_slice-abstract
 	  --outputs build/$*/gplace.odb \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) $(OPENROAD) flow/gplace.tcl
 
-%-place: %-gplace
+# scan chains, stitched by location between global and detailed placement
+rfp-stitch: rfp_slice-stitch
+%-stitch: %-gplace
+	$(STAMP) --stamp build/$*/stitch.stamp --log build/$*/stitch.log \
+	  --inputs build/$*/gplace.odb $(FLOW_COMMON) flow/settings/$*.tcl flow/scan_stitch.tcl \
+	    $(if $(filter rfp,$*),build/rfp_slice/scan_chains.rpt) \
+	  --outputs build/$*/scan.odb build/$*/scan_chains.rpt \
+	  -- env LEVEL=$* OUT=build/$* $(OPENROAD) flow/scan_stitch.tcl
+
+%-place: %-stitch
 	$(STAMP) --stamp build/$*/place.stamp --log build/$*/place.log \
-	  --inputs build/$*/gplace.odb $(SDC_$*) $(FLOW_COMMON) flow/settings/$*.tcl flow/place.tcl flow/checks.tcl flow/report_timing.tcl \
+	  --inputs build/$*/scan.odb $(SDC_$*) $(FLOW_COMMON) flow/settings/$*.tcl flow/place.tcl flow/checks.tcl flow/report_timing.tcl \
 	  --outputs build/$*/place.odb build/$*/place.def build/$*/place_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=place $(OPENROAD) flow/place.tcl
+
+# clock tree, global route, detailed route, fill and the final database
+BACK_COMMON = $(FLOW_COMMON) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/checks.tcl flow/clock_report.tcl flow/report_timing.tcl
+
+%-cts: %-place
+	$(STAMP) --stamp build/$*/cts.stamp --log build/$*/cts.log \
+	  --inputs build/$*/place.odb $(SDC_$*) $(BACK_COMMON) flow/cts.tcl \
+	  --outputs build/$*/cts.odb build/$*/cts_timing.rpt \
+	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=cts $(OPENROAD) flow/cts.tcl
+
+%-grt: %-cts
+	$(STAMP) --stamp build/$*/grt.stamp --log build/$*/grt.log \
+	  --inputs build/$*/cts.odb $(SDC_$*) $(BACK_COMMON) flow/grt.tcl \
+	  --outputs build/$*/grt.odb build/$*/grt_timing.rpt \
+	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=grt $(OPENROAD) flow/grt.tcl
+
+%-route: %-grt
+	$(STAMP) --stamp build/$*/route.stamp --log build/$*/route.log \
+	  --inputs build/$*/grt.odb $(FLOW_COMMON) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/route.tcl \
+	  --outputs build/$*/route.odb build/$*/route_drc.rpt \
+	  -- env LEVEL=$* OUT=build/$* $(OPENROAD) flow/route.tcl
+
+%-final: %-route
+	$(STAMP) --stamp build/$*/final.stamp --log build/$*/final.log \
+	  --inputs build/$*/route.odb build/$*/route_drc.rpt $(SDC_$*) $(BACK_COMMON) flow/final.tcl \
+	  --outputs build/$*/final.odb build/$*/final.def build/$*/final.v build/$*/final.spef build/$*/final_timing.rpt \
+	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=final $(OPENROAD) flow/final.tcl
+
+# GDS, the slice's own layout streamed into the top's
+GDS_BLOCKS_rfp_slice =
+GDS_BLOCKS_rfp = build/rfp_slice/rfp_slice.lef:build/rfp_slice/final.gds
+rfp-gds: rfp_slice-gds
+%-gds: %-final
+	$(STAMP) --stamp build/$*/gds.stamp --log build/$*/gds.log \
+	  --inputs build/$*/final.def flow/stream.py $(subst :, ,$(GDS_BLOCKS_$*)) \
+	  --outputs build/$*/final.gds \
+	  -- klayout -zz -r flow/stream.py -rd def=build/$*/final.def -rd gds=build/$*/final.gds -rd top=$* \
+	    -rd blocks="$(GDS_BLOCKS_$*)"
 
 # layout picture
 %-image: %-place
@@ -56,19 +110,16 @@ rfp-floorplan: rfp-synth rfp_slice-abstract
 	  --outputs build/$*/place.png \
 	  -- env LEVEL=$* klayout -zz -r flow/image.py -rd def=build/$*/place.def -rd png=build/$*/place.png
 
-# slice views for the top, one session per corner
-rfp_slice-abstract: rfp_slice-place
+# Slice views for the top, one session per corner. They come from the final
+# database unless SLICE_VIEWS names an earlier stage (place, cts or grt),
+# which lets the top start before the slice is routed.
+SLICE_VIEWS ?= final
+SLICE_VIEW_INPUTS = build/rfp_slice/$(SLICE_VIEWS).odb $(if $(filter final,$(SLICE_VIEWS)),build/rfp_slice/final.spef)
+rfp_slice-abstract: rfp_slice-$(SLICE_VIEWS)
 	$(STAMP) --stamp build/rfp_slice/abstract.stamp --log build/rfp_slice/abstract.log \
-	  --inputs build/rfp_slice/place.odb $(SDC_rfp_slice) $(FLOW_COMMON) flow/settings/rfp_slice.tcl flow/abstract.tcl \
-	  --outputs build/rfp_slice/rfp_slice.lef build/rfp_slice/rfp_slice_SS.lib build/rfp_slice/rfp_slice_FF.lib \
-	  -- sh -c 'for corner in SS FF; do env LEVEL=rfp_slice OUT=build/rfp_slice SDC=$(SDC_rfp_slice) CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done'
-
-# clock tree, not yet part of the default build
-rfp_slice-cts: rfp_slice-place
-	$(STAMP) --stamp build/rfp_slice/cts.stamp --log build/rfp_slice/cts.log \
-	  --inputs build/rfp_slice/place.odb $(SDC_rfp_slice) $(FLOW_COMMON) flow/settings/rfp_slice.tcl flow/cts.tcl flow/checks.tcl flow/report_timing.tcl \
-	  --outputs build/rfp_slice/cts.odb \
-	  -- env LEVEL=rfp_slice OUT=build/rfp_slice SDC=$(SDC_rfp_slice) STAGE=cts $(OPENROAD) flow/cts.tcl
+	  --inputs $(SLICE_VIEW_INPUTS) $(SDC_rfp_slice) $(FLOW_COMMON) flow/settings/rfp_slice.tcl flow/abstract.tcl \
+	  --outputs build/rfp_slice/rfp_slice.lef build/rfp_slice/rfp_slice_SS.lib build/rfp_slice/rfp_slice_FF.lib build/rfp_slice/rfp_slice_TT.lib \
+	  -- sh -c 'for corner in SS FF TT; do env LEVEL=rfp_slice OUT=build/rfp_slice SDC=$(SDC_rfp_slice) CORNER=$$corner VIEW_STAGE=$(SLICE_VIEWS) $(OPENROAD) flow/abstract.tcl || exit 1; done'
 
 clean-flow:
 	rm -rf build/rfp_slice build/rfp

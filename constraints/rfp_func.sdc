@@ -57,6 +57,10 @@ set_input_delay {*}$apb -max 100 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
+# A slice's scan inputs reach only the SI pins of its chain. Every scan flip-flop's SE is on scan_en (the scan flush
+# check fails otherwise) and case analysis holds scan_en at 0 here, so no edge samples SI in this mode. The slice views
+# keep those setup and hold arcs, so the paths from the top's lockup latches into the slices are cut here.
+set_false_path -through [get_pins {u_slice*/scan_in[*]}]
 
 # resets
 # rst_n and apb_presetn are asynchronous and reach only their reset synchronizers, so the release is bounded to one core period.

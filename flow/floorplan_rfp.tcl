@@ -87,12 +87,93 @@ foreach area [list \
   $blockage setSoft
 }
 
+# The request wires to slices 2 and 3 cross slice 1, where no buffer can
+# stand, so the dispatch registers that drive them are fenced at the band's
+# south edge above the vertical channel, the nearest point to every slice.
+# A flop has only QN, so the register sits behind an inverter or two.
+proc driving_register {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} { return $driver }
+    if {![regexp {^(INV|BUF)} $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+set dispatch {}
+foreach entry $slices {
+  foreach iterm [[$block findInst [lindex $entry 1]] getITerms] {
+    if {![string match req_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set register [driving_register [$iterm getNet]]
+    if {$register ne "" && [lsearch -exact $dispatch $register] < 0} { lappend dispatch $register }
+  }
+}
+if {[llength $dispatch] == 0} { error "no dispatch register drives a slice request pin" }
+set dispatch_master_width 0
+foreach inst $dispatch {
+  set dispatch_master_width [expr {max($dispatch_master_width, [[$inst getMaster] getWidth])}]
+}
 # rows, keep-outs and taps
 lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo_x -halo_width_y $halo_y
 
 source flow/pdn_rfp.tcl
+
+# The placer's fence regions fail beside fixed blocks (GPL-0305), so the
+# dispatch registers are packed into the fence rows here and fixed.
+set fence_x [expr {($slice_width + $east_x) / 2}]
+set fence_lo [expr {round(($fence_x - $dispatch_width / 2) * $dbu)}]
+set fence_hi [expr {round(($fence_x + $dispatch_width / 2) * $dbu)}]
+# The fence starts two rows up, since the band's first rail has no via to
+# the straps where it passes over slice 0's corner.
+set fence_bottom [expr {round(($band_bottom + 2 * $row_height) * $dbu)}]
+set fence_top [expr {$fence_bottom + round($dispatch_depth * $dbu)}]
+set fence_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $fence_bottom && [$box yMax] <= $fence_top &&
+      [$box xMax] > $fence_lo && [$box xMin] < $fence_hi} { lappend fence_rows $row }
+}
+set fence_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $fence_rows]
+set site [expr {round($site_width * $dbu)}]
+# two free sites between neighbours, for the placement padding of one a side
+set gap [expr {2 * $site}]
+set waiting $dispatch
+foreach row $fence_rows {
+  set box [$row getBBox]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "NONE" || [$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} continue
+    lappend taken [list [expr {[$other xMin] - $gap}] [expr {[$other xMax] + $gap}]]
+  }
+  set x [expr {max($fence_lo + ([$box xMin] - $fence_lo) % $site, [$box xMin])}]
+  set row_end [expr {min($fence_hi, [$box xMax])}]
+  while {[llength $waiting] > 0 && $x + $dispatch_master_width <= $row_end} {
+    set inst [lindex $waiting 0]
+    set cell_width [[$inst getMaster] getWidth]
+    set clear 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && [lindex $span 0] < $x + $cell_width} { set clear 0; set x [lindex $span 1] }
+    }
+    if {!$clear} continue
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    set waiting [lrange $waiting 1 end]
+    set x [expr {$x + $cell_width + $gap}]
+  }
+}
+if {[llength $waiting] > 0} { error "[llength $waiting] dispatch registers do not fit the fence" }
+puts [format "dispatch: %d registers fixed in a %.1f x %.1f um fence at the band's south edge" \
+  [llength $dispatch] $dispatch_width $dispatch_depth]
 
 # pins
 source flow/pins.tcl

@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
 if {[llength $banks] != 8} { error "expected 8 banks of $bank_master, found [llength $banks]" }
 set banks [lsort -index 0 -dictionary $banks]
 
+# The lowest read pin of a bank lies at its bottom edge, so stacked banks
+# keep a gap between the rows to hold the wire on that pin clear of the M4
+# obstruction of the bank below.
 # Each row is two facing pairs: the west bank of a pair is mirrored so that
 # its pins face east into the channel, and the two middle banks stand back to back.
 set bank_master_db [[ord::get_db] findMaster $bank_master]
@@ -68,11 +71,11 @@ foreach entry $banks {
   set index [lsearch -exact $banks $entry]
   set row [expr {$index / 4}]
   lassign [lindex $columns [expr {$index % 4}]] x orient
-  set y [expr {$margin + $row * $bank_height}]
+  set y [expr {$margin + $row * ($bank_height + $bank_gap)}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
   puts [format "bank %d: %s at %.3f %.3f %s" $index $name $x $y $orient]
 }
-set band_height [expr {$height - 2 * $bank_height}]
+set band_height [expr {$height - 2 * $bank_height - $bank_gap}]
 puts [format "channels %.3f um wide, north band %.3f um tall" $channel $band_height]
 
 # rows, keep-outs and taps

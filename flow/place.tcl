@@ -1,10 +1,11 @@
-# Repair and detailed placement after global placement
+# Repair and detailed placement after global placement and scan stitching
 
 source flow/setup.tcl
 source flow/checks.tcl
 read_timing_views
-read_db $out/gplace.odb
+read_db $out/scan.odb
 read_constraints $::env(SDC)
+check_constraints
 
 # electrical repair, then setup at placement
 buffer_ports -inputs -outputs

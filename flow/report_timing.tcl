@@ -88,14 +88,14 @@ set area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
   incr cells
   if {[string match *_SL [$master getName]]} { incr slvt }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set report [open $report_file a]
 puts $report ""
-puts $report [format "cells %d (taps left out), cell area %.1f um2, SLVT %d = %.1f%%" \
+puts $report [format "cells %d (taps and fill left out), cell area %.1f um2, SLVT %d = %.1f%%" \
   $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
 close $report
 puts [exec cat $report_file]

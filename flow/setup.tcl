@@ -4,16 +4,18 @@ set level $::env(LEVEL)
 set out $::env(OUT)
 source flow/libs.tcl
 source flow/settings/$level.tcl
-set_thread_count 4
+set_thread_count 8
 
 # The slice is a black box at the top, timed by its own model per corner.
 set block_lefs {}
-set block_libs(SS) {}
-set block_libs(FF) {}
+foreach corner {SS FF TT} {
+  set block_libs($corner) {}
+  if {$level eq "rfp"} {
+    set block_libs($corner) [list build/rfp_slice/rfp_slice_$corner.lib]
+  }
+}
 if {$level eq "rfp"} {
   set block_lefs [list build/rfp_slice/rfp_slice.lef]
-  set block_libs(SS) [list build/rfp_slice/rfp_slice_SS.lib]
-  set block_libs(FF) [list build/rfp_slice/rfp_slice_FF.lib]
 }
 
 proc read_physical_views {} {
@@ -58,13 +60,55 @@ proc read_constraints {sdc} {
   }
 }
 
+# check_setup with all of its checks. Two findings are expected and taken by
+# name only: the asynchronous inputs of the settings, bounded by set_max_delay
+# and so without an input delay, and the scan outputs, which have no arc
+# until the chains are stitched. Anything else stops the stage.
 proc check_constraints {} {
+  global async_inputs
   sta::redirect_string_begin
   set failed [catch {check_setup -verbose} problem]
-  set problems [sta::redirect_string_end]
-  puts $problems
+  set report [sta::redirect_string_end]
+  puts $report
   if {$failed} { error "check_setup: $problem" }
-  if {[string trim $problems] ne ""} {
-    error "check_setup found problems"
+
+  set allowed(input) $async_inputs
+  set allowed(endpoint) {}
+  if {![chains_stitched]} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend allowed(endpoint) [$bterm getName] }
+    }
   }
+  set kind ""
+  set problems 0
+  foreach line [split $report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (is|are) \d+ input ports? missing set_input_delay} $line]} {
+      set kind input
+    } elseif {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
+      set kind endpoint
+    } elseif {[regexp {^\s+(\S+)$} $line -> name] && $kind ne "" && $name in $allowed($kind)} {
+      puts "check_setup: $name accepted ($kind)"
+    } else {
+      puts "check_setup: not accepted: $line"
+      set kind ""
+      incr problems
+    }
+  }
+  if {$problems > 0} { error "check_setup found $problems problems" }
+}
+
+# The chains count as stitched once any scan input is driven by something
+# other than a tie cell.
+proc chains_stitched {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+  }
+  return 0
 }

@@ -16,12 +16,26 @@ sdc = ["constraints/rfp_func.sdc"]
 name = "shift"
 sdc = ["constraints/rfp_shift.sdc"]
 
+# The specification names func_eco, the mode of the ECO database, in its clock and port limits. This base database
+# keeps the base budgets, so here the mode reads the functional constraints, and the ECO's own configuration gives
+# it the ECO budgets.
+[[mode]]
+name = "func_eco"
+sdc = ["constraints/rfp_func.sdc"]
+
 # The chains only capture in func, where scan_out is not sampled, so the scan ports get a token budget that a lockup latch at either end of a segment still meets.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func"]
+modes = ["func", "func_eco"]
 input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
+
+# In func_eco the base database keeps the base row and result budgets of its func SDC.
+[[timing.port]]
+name = ["row_*", "res_*"]
+modes = ["func_eco"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
 
 # macros
 [[macro]]

@@ -57,7 +57,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis, so the RTL ties scan_out low"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup*"]
-reason = "lockup latches at the ends of the slice's chain segments, where the clock passes to the top's tree"

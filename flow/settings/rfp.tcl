@@ -4,6 +4,9 @@
 set top rfp
 set blackbox_modules {rfp_slice}
 
+# constraints: inputs bounded by set_max_delay alone
+set async_inputs {rst_n apb_presetn}
+
 # floorplan
 set band_height 40.0
 set slice_channel 10.0
@@ -16,6 +19,8 @@ set supply_pin_layer M7
 set macro_boundary die
 set macro_halo {2.0 1.08}
 set tap_distance 40
+set dispatch_width 48.0
+set dispatch_depth 6.48
 
 # placement
 set place_density 0.55

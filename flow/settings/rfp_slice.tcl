@@ -4,11 +4,15 @@
 set top rfp_slice
 set blackbox_modules {}
 
+# constraints: inputs bounded by set_max_delay alone
+set async_inputs {}
+
 # floorplan
 set aspect_ratio 1.4
 set target_utilization 0.53
 set core_margin 0.54
 set bank_master fakeram_256x64
+set bank_gap 0.54
 set pin_layer M5
 set top_routing_layer M6
 set supply_pin_layer M6

@@ -1,0 +1,40 @@
+# Antenna check and fill on the routed design, then the final database, netlist and parasitics
+
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/clock_report.tcl
+source flow/settings/${level}_route.tcl
+read_timing_views
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The kit's technology LEF carries no antenna rules, so this only confirms that.
+check_antennas -report_file $out/final_antenna.rpt
+
+# fill every gap in the rows
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_macros $macro_boundary
+check_supplies
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# reports on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
+report_clock_arrivals $out/final_clock.rpt
+source flow/report_timing.tcl
+
+# Router markers stop the stage once the database and reports are written.
+set markers [regexp -all -line {^\s*violation type:} [exec cat $out/route_drc.rpt]]
+set report [open $out/final_timing.rpt a]
+puts $report "router markers $markers"
+close $report
+if {$markers > 0} { error "detailed route left $markers markers, see $out/route_drc.rpt" }

@@ -1,0 +1,40 @@
+# Global route, then repair on the routed parasitics
+
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/clock_report.tcl
+source flow/settings/${level}_route.tcl
+read_timing_views
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Without -allow_congestion the router stops on any overflow left after its iterations.
+set layers $bottom_routing_layer-$top_routing_layer
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers $layer_adjustment
+global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+
+# repair
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {$grt_setup_repair} {
+  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+}
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+
+check_placement -verbose
+global_connect
+check_macros $macro_boundary
+check_supplies
+write_db $out/grt.odb
+
+# reports
+estimate_parasitics -global_routing
+report_clock_arrivals $out/grt_clock.rpt
+source flow/report_timing.tcl
