@@ -1,0 +1,302 @@
+Run table
+=========
+
+Every run of the flow that decided something, at 8 threads per OpenROAD run
+on ASAP7 with the SRAMs' typical-only views (so every slack that touches an
+SRAM is an estimate). Slack is setup at SS and hold at FF with 5% OCV and the
+25 ps and 8 ps uncertainties, on the stage's own parasitics: placement
+estimates up to the clock tree, global-route estimates at ``grt``, and RCX
+extraction after detailed routing. Area is standard-cell area without taps
+and fill. A dash means the figure does not exist at that stage. Runs 1 and 2
+are at queue depth 8, every later one at depth 4.
+
+The records below explain the runs that changed the plan or the flow:
+
+* Trial synthesis and the queue depth (``trial_synthesis.rst``)
+* Clock trees: gated branches, skew and insertion (``clock_tree.rst``)
+* Slice routing: bank-row spacing and a stalled global route (``slice_route.rst``)
+* Top placement: request wires and scan lockups (``top_place.rst``)
+* Top global route: overflow over slices 0 and 1 (``top_global_route.rst``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 27 9 10 8 8 8 9 8
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC markers
+     - cells
+     - area (um2)
+   * - 1
+     - rfp_slice
+     - place
+     - -9.0
+     - -30.3
+     - -12.0
+     - -
+     - -
+     - 47,261
+     - 5,696.1
+   * - 2
+     - rfp_slice
+     - cts (QUEUE_DEPTH 8 netlist)
+     - -154.2 before repair
+     - -16,367
+     - -
+     - -
+     - -
+     - 47,261 + tree
+     - -
+   * - 3
+     - rfp_slice
+     - place (commit 208d35a, QUEUE_DEPTH 4)
+     - -4.2
+     - -4.2
+     - -11.8
+     - -
+     - -
+     - 24,589
+     - 2,957.3
+   * - 4
+     - rfp_slice
+     - cts
+     - -9.4
+     - -57.9
+     - 0.0
+     - -
+     - -
+     - 26,634
+     - 3,187.7
+   * - 5
+     - rfp
+     - place (slice views from the placed depth-4 slice)
+     - 0.0
+     - 0.0
+     - -15.6
+     - -
+     - -
+     - 47,153
+     - 5,819.8
+   * - 6
+     - rfp_slice
+     - grt
+     - -14.2
+     - -77.6
+     - 0.0
+     - 0
+     - -
+     - 27,097
+     - 3,224.6
+   * - 7
+     - rfp_slice
+     - place (scan chains stitched)
+     - -10.4
+     - -10.4
+     - -8.8
+     - -
+     - -
+     - 22,751
+     - 2,879.5
+   * - 8
+     - rfp_slice
+     - cts (stitched)
+     - -14.4
+     - -362.8
+     - -3.4
+     - -
+     - -
+     - 26,201
+     - 3,211.7
+   * - 9
+     - rfp_slice
+     - grt (stitched)
+     - -11.6
+     - -81.6
+     - 0.0
+     - 0
+     - -
+     - 26,802
+     - 3,260.4
+   * - 10
+     - rfp
+     - place (stitched; slice views from the stitched slice's clock tree stage)
+     - -148.3
+     - -1,666.5
+     - -12.3
+     - -
+     - -
+     - 41,357
+     - 5,577.4
+   * - 11
+     - rfp_slice
+     - route (stitched, first floorplan)
+     - -
+     - -
+     - -
+     - 0
+     - 4
+     - 26,802
+     - 3,260.4
+   * - 12
+     - rfp
+     - cts (slice views from run 8)
+     - -301.3
+     - -4,927.4
+     - 0.0
+     - -
+     - -
+     - 51,007
+     - 6,463.5
+   * - 13
+     - rfp
+     - grt (run 12's database; not completed)
+     - -
+     - -
+     - -
+     - 86,574
+     - -
+     - -
+     - -
+   * - 14
+     - rfp_slice
+     - grt then route (bank-row gap; killed in its 3rd router pass)
+     - -53.1
+     - -2,367.5
+     - -40.7
+     - 0
+     - 3,783 at pass 3
+     - 27,649
+     - 3,322.4
+   * - 15
+     - rfp_slice
+     - place (commit 517a7dc RTL, bank-row gap)
+     - -0.9
+     - -1.3
+     - -8.1
+     - -
+     - -
+     - see cts
+     - -
+   * - 16
+     - rfp_slice
+     - cts
+     - -16.6
+     - -137.0
+     - -71.4
+     - -
+     - -
+     - 25,665
+     - 3,164.1
+   * - 17
+     - rfp_slice
+     - grt (clock routed on M4 to M6)
+     - -149.8 before repair
+     - -13,342
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - 18
+     - rfp
+     - place (commit 517a7dc RTL, slice views from run 16's clock tree, scan_in cut in func)
+     - 0.0
+     - 0.0
+     - -12.9
+     - -
+     - -
+     - 41,182
+     - 5,579.7
+   * - 19
+     - rfp_slice
+     - grt (no setup repair)
+     - -142.9
+     - -67,434.8
+     - 0.0
+     - 0
+     - -
+     - 26,380
+     - 3,216.3
+   * - 20
+     - rfp
+     - cts (slice views from run 16)
+     - -71.4
+     - -4,095.0
+     - 0.0
+     - -
+     - -
+     - 50,666
+     - 6,481.9
+   * - 21
+     - rfp_slice
+     - route, final, gds (database of run 19)
+     - -127.9
+     - -50,082.5
+     - 0.0
+     - 0
+     - 0
+     - 26,380
+     - 3,216.3
+   * - 22
+     - rfp_slice
+     - checks on run 21
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 26,380
+     - 3,216.3
+
+Notes on the runs
+-----------------
+
+Run 1 (rfp_slice, place). Rerun on the committed RTL with the flow at 8 threads and the new constraint check (async inputs and unstitched scan outputs taken by name); same result as before, so the netlist is deterministic. The -9 ps is the request-lane input class (queue write behind req_*); hold misses are SRAM addr_in at ideal clocks, left to the clock-tree stage.
+
+Run 2 (rfp_slice, cts (QUEUE_DEPTH 8 netlist)). Killed. After the tree the queue-entry clock-gate enables missed by up to 154 ps: each ICG CLK pin is clocked about 125 ps ahead of the 41 flops of its own branch. A second try with ICGx4 and no buffers under the gates gave -126 ps and 122 ps of clock slew on the gated nets, so it was dropped. The scan enable also had no buffer tree (constant under case analysis, so repair left it; 35 ns slew on SE pins): cts.tcl now lifts the case analysis for one repair_design. SRAM hold padding crashed in insert_buffer without explicit names; fixed.
+
+Run 3 (rfp_slice, place (commit 208d35a, QUEUE_DEPTH 4)). The RTL commit changed the slice to depth 4 (die 147.96 x 106.38 um, 53.7% utilization). Worst class output (-4.2 ps); hold misses are SRAM addr_in at ideal clocks.
+
+Run 4 (rfp_slice, cts). Default tree (BUFx12f root, M5 wire RC, SRAM clock pins hung on the nearest ungated leaf). Before repair -115.8 ps on the ICG enables (same cause as run 2, smaller at depth 4); setup repair reached -0.1 ps, then 669 SRAM hold buffers on the legs ahead of the address and enable gates (8 rounds) and 769 more from hold repair. Register clock arrival at SS 214 / 266 / 310 ps (min / mean / max), at FF 109 / 133 / 171 ps.
+
+Run 5 (rfp, place (slice views from the placed depth-4 slice)). The 335 dispatch registers that drive slice req_* pins are packed and fixed in a 48 x 6.5 um fence at the band's south edge over the vertical channel (the placer's own region fence diverged, GPL-0305, and the first packing broke the placement padding, DPL-0033). to_slice went from -127.9 ps (earlier interim run) to +15.3 ps. Ideal clocks.
+
+Run 6 (rfp_slice, grt). M2 to M6, 0.25 adjustment, 25.8% usage, no overflow. Before repair on the routed estimate -39.8 ps (72 endpoints); repair brought it to -14.2 ps, worst class output (rsp_* at 650 ps). Clock arrival at SS 219 / 273 / 327 ps, at FF 113 / 137 / 184 ps.
+
+Run 7 (rfp_slice, place (scan chains stitched)). flow/scan_stitch.tcl joined the flow between global and detailed placement: 8 chains of 232 to 233 flops, one lockup latch each, and the 1,861 SI tie cells gone. Detailed placement now runs check_constraints after the stitch, where unconstrained scan outputs are no longer accepted. Worst class output (-10.4 ps).
+
+Run 8 (rfp_slice, cts (stitched)). Same tree settings. 603 SRAM hold buffers ahead of the address and enable gates, then 2,214 from hold repair (the SI pins keep their hold checks in func, so the chains are padded here too). Register clock arrival at SS 201 / 272 / 335 ps, at FF 96 / 137 / 186 ps: 134 ps from earliest to latest, over the 40 ps the plan gives a slice (the ICG branches and the SRAM pins hung on leaves).
+
+Run 9 (rfp_slice, grt (stitched)). 26.5% usage, no overflow; the incremental repair met hold at both corners. Worst class input (req_* to queue entries). Arrival at SS 218 / 280 / 338 ps.
+
+Run 10 (rfp, place (stitched; slice views from the stitched slice's clock tree stage)). Ideal clocks at the top against slice views that carry the slice's 280 ps insertion, so the numbers mix two clock states. Every failing path is a scan path in func: slice scan_out to a top lockup latch to the next slice's scan_in (to_slice -134.9 ps, a DLLx3 driving 48 fF across a slice with 531 ps slew), and the last lockup to scan_out[*] (output -148.3 ps against the 100 ps token budget). Functional classes: clk +30.5, input +153.7, sram_write +118.7 ps. Chains: 8 core chains of 1,652 to 1,653 flops with 5 lockups each, the APB chain of 99 flops.
+
+Run 11 (rfp_slice, route (stitched, first floorplan)). The router stopped at 4 markers after 64 passes (30 min), all M4 Metal Spacing at y = 42.58 um: the lowest read pin (rd_out[0]) of banks 4 to 7 lies on their bottom edge, which abutted the M4 obstruction of banks 0 to 3 below. The floorplan now keeps 0.54 um (two rows) between the bank rows, the router is capped at 20 passes, and the stage is split into route (route.odb, marker count) and final (fill, final database, extraction, reports; it fails on any marker once its files are written).
+
+Run 12 (rfp, cts (slice views from run 8)). Tree balanced to the slices' insertion from their views: top register clock arrival at SS mean 620 ps, max 725 ps (with the apb_pclk registers at 82 ps in the same list); slice clock pins 332 ps and more, so the unit reaches about 332 + 272 = 604 ps, over the 595 ps limit. 7,553 hold buffers. Worst classes are scan paths (to_slice -301.3 through a lockup latch into u_slice2/scan_in[1], output -142.2 to scan_out[*]); the worst functional request path (u_dispatch.req_tag[42] to u_slice2/req_tag[36]) was -12.0 ps and the worst result path (u_slice3/rsp_valid[5] to a window clock-gate enable) -45.7 ps. The func SDC now cuts paths through the slices' scan_in pins (SI is never sampled with scan_en held low; the slice views keep those arcs).
+
+Run 13 (rfp, grt (run 12's database; not completed)). FastRoute could not clear the overflow (stopped by hand at its 9th extra pass; a scratch run with -allow_congestion: M3 71,551, M5 14,049, M7 863). It sits over slices 0 and 1, where the slices block M1 to M6 and only M7 is free: the layer assignment keeps vertical segments on M3 and M5 there (gcells of capacity 0). With M7's adjustment at 0: 80,557; with the CUGR router: 36,837. The request, result, install and scan wires of slices 2 and 3 (about 1,000 nets) all cross slices 0 and 1.
+
+Run 14 (rfp_slice, grt then route (bank-row gap; killed in its 3rd router pass)). After the tree -8.2 ps and FF hold -8.8 ps; on the routed estimate the clock arrival spread grew (SS max 370 ps, FF max 221 ps) and the incremental repair left -53.1 ps setup (req_bank to an entry clock-gate enable, with two hold buffers in the path) and -40.7 ps hold. Killed because commit 517a7dc rewrote rfp_slice.sv and rfp_retire.sv, and the slice was rerun from synthesis on the committed RTL.
+
+Run 15 (rfp_slice, place (commit 517a7dc RTL, bank-row gap)). Rerun from synthesis on the committed RTL.
+
+Run 16 (rfp_slice, cts). 524 SRAM hold buffers ahead of the gates, then hold repair stopped after 30 buffers (RSZ-0064) with 1,233 endpoints at up to -100 ps, mostly SI pins of chain neighbours whose clocks arrive far apart (SS arrival 180 / 280 / 366 ps, FF 86 / 141 / 213 ps). Not understood yet; the run before it, on the previous RTL, inserted 2,214 hold buffers and met hold.
+
+Run 17 (rfp_slice, grt (clock routed on M4 to M6)). Failed inside the incremental repair: GRT-0229 (vertical edge usage 65535 over a limit of 2600). Clock routing went back to the signal range (M2 to M6) of the earlier runs and global route was restarted from this cts database. The restart and the stages after it were run with the stage commands that make prints, not through make, because a concurrent rerun of the floorplan stage had removed the slice's floorplan stamp.
+
+Run 18 (rfp, place (commit 517a7dc RTL, slice views from run 16's clock tree, scan_in cut in func)). Die 305.64 x 262.17 um, band utilization 49.2%. All classes positive at SS with ideal top clocks: to_slice +75.5, from_slice 0.0, output +62.0, clk +7.2, sram_write +81.0 ps. Stages run from make's printed commands (see run 17).
+
+Run 19 (rfp_slice, grt (no setup repair)). Restart of run 17 with setup repair at this stage switched off (it ran eight minutes without ending a pass); 713 hold buffers met hold at both corners. Worst classes input -142.9 (req_* to queue entries) and sram_write -96.9 ps. Clock arrival at SS 188 / 298 / 364 ps, at FF 91 / 154 / 212 ps. Sent on to detailed routing for the database and GDS, not because timing was near.
+
+Run 20 (rfp, cts (slice views from run 16)). 580 SRAM hold buffers and 7,267 from hold repair; hold met at both corners. Worst classes: to_slice -71.4 (u_reset_ctrl.slice_rst_n to u_slice3/rst_n, one register for four slices), clk -25.1 (u_row_in.tag[4] to a window clock-gate enable), from_slice -4.0, input +24.2, sram_write +47.2, output +114.8 ps (scan_out through the last lockup now meets its 100 ps). Top register clock arrival at SS mean 685 ps, max 730 ps; the SRAM and slice pins 354 ps and up. Global route not started (run 13).
+
+Run 21 (rfp_slice, route, final, gds (database of run 19)). Bank-row gap cleared the M4 markers: 13,143 markers in the first pass, 0 after the 7th, 12 min at 8 threads. Fill needed SLVT fillers beside the SLVT cells (DPL-0050), added. Extracted (RCX, one corner of rules for both) at SS: input -127.9 (req_* into queue clock-gate enables), clk -31.5, sram_write -72.9, output +66.3, sram_read +137.2 ps; hold met at both corners. Register clock arrival at SS 187 / 293 / 338 ps, at FF 89 / 149 / 192 ps. final.gds streamed (117 cells; fakeram left empty as allowed). 200,376 filler cells.
+
+Run 22 (rfp_slice, checks on run 21). Slice views rewritten from final.odb and final.spef, one session per corner (SS, FF, TT). signoff --early on final.odb: PARTIAL, placement (taps), exceptions, constrained and sdc pass. signoff --only placement,macros,grid,routing: all four pass (wire 226,500 um). signoff --only drc,lvs: both pass (DRC on 36 of 165 windows; 13,921 markers in the 12 stock-block rules, not judged). Timing, clocks, power, IR, equivalence and the rest were not run.
+
