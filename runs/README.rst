@@ -17,6 +17,7 @@ The records below explain the runs that changed the plan or the flow:
 * Slice routing: bank-row spacing and a stalled global route (``slice_route.rst``)
 * Top placement: request wires and scan lockups (``top_place.rst``)
 * Top global route: overflow over slices 0 and 1 (``top_global_route.rst``)
+* Sign-off timing of the routed slice (``slice_signoff_timing.rst``)
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,8 @@ constraints are complete, and the sources pass the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels. The slice is placed
 (run 15, -0.9 ps), routed and streamed to GDS (run 21) and passes signoff's
 placement, macro, grid, routing, DRC and LVS checks on that layout, but misses
-setup by 127.9 ps at SS after extraction, and its clock tree spreads over
-about 150 ps. The top is placed with the four slices as blocks (run 18,
+setup by 87.1 ps at SS in sign-off's own timing, and its clock tree spreads
+over about 150 ps. The top is placed with the four slices as blocks (run 18,
 0.0 ps) and has a clock tree (run 20, -71.4 ps), but global routing overflows
 over slices 0 and 1 (run 13), so there is no top GDS and no whole `signoff
 run` at either level yet. The unit's clock insertion (about 700 ps) and skew
@@ -37,9 +37,9 @@ estimate, because those views are typical only.
 | target | limit | measured | where |
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
-| setup at SS, slice | 0 ps | -0.9 ps placed, -127.9 ps routed and extracted | runs 15, 21 |
+| setup at SS, slice | 0 ps | -0.9 ps placed, -87.1 ps in sign-off's timing of the routed slice (-127.9 ps in the flow's) | runs 15, 21 |
 | setup at SS, top | 0 ps | 0.0 ps placed, -71.4 ps after the clock tree | runs 18, 20 |
-| hold at SS and FF | 0 ps | met on the routed slice and after the top's tree | runs 20, 21 |
+| hold at SS and FF | 0 ps | +3.5 ps in sign-off's timing of the routed slice, met after the top's tree | runs 20, 21 |
 | port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +24.2 ps, output +114.8 ps at the top after its tree | run 20 |
 | clock insertion | at most 595 ps | slice 322 ps alone; unit about 700 ps | runs 20, 21 |
 | clock skew | at most 100 ps | slice 145 ps alone; unit not yet measured on a routed top | run 21 |
