@@ -10,7 +10,7 @@ STAMP := python3 flow/stamp.py
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/libs.tcl flow/setup.tcl $(wildcard constraints/*.tcl)
 
-.PHONY: all ci ci-flow clean-flow rfp_slice-abstract
+.PHONY: all ci ci-flow clean-flow rfp_slice-abstract signoff
 
 # stage targets are names, never files to remove
 .SECONDARY:
@@ -20,6 +20,10 @@ all: rfp_slice-gds rfp_slice-image rfp-gds rfp-image
 # landing checks, the README's test command
 ci:
 	bash scripts/ci.sh
+
+# full sign-off of every level and the project's own measurements, hours long
+signoff:
+	bash scripts/signoff.sh
 
 # The slice through global placement, with its checks
 ci-flow: rfp_slice-gplace

@@ -8,16 +8,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" >"$out/$name.log" 2>&1; then
-    echo "PASS $name $((SECONDS - start)) s" | tee -a "$out/steps.txt"
-  else
-    echo "FAIL $name $((SECONDS - start)) s (see $out/$name.log)" | tee -a "$out/steps.txt"
-  fi
-}
+source scripts/steps.sh
 
 # sign-off of the sources, at each level
 function_checks() {
@@ -49,7 +40,4 @@ slice_flow &
 top_early &
 wait
 
-passed=$(grep -c '^PASS' "$out/steps.txt")
-failed=$(grep -c '^FAIL' "$out/steps.txt")
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

@@ -69,6 +69,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Python 3.11 with pytest. Only
 |---|---|
 | `make ci` | the landing checks, also run by `.ci/run`: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), the model's tests, the slice through global placement with the floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` |
 | `make` | every level from synthesis to GDS (the top stops at global routing today, see the status) |
+| `make signoff` | `make`, then `signoff run` on both configurations and the project's measurement scripts on the final layouts; hours long, outside CI, and failing today where the status says |
 | `make rfp_slice-place`, `make rfp-place` | one level up to a stage (`synth`, `floorplan`, `gplace`, `stitch`, `place`, `cts`, `grt`, `route`, `gds`) |
 | `python3 tests/throughput.py` | the workload from the RTL at queue depths 4 and 8, beside the cycle model |
 | `python3 model/rfp_model.py --help` | the reference model: hash, throughput, latency, directed vectors |
