@@ -57,3 +57,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis, so the RTL ties scan_out low"
 
+
+# A lane's rank counts the earlier lanes of its row that go to the same bank, so the rank of lane l is at most l.
+[[allow]]
+what = "unread_input"
+names = ["req_rank[0]", "req_rank[1]", "req_rank[2]", "req_rank[4]", "req_rank[5]", "req_rank[8]", "req_rank[11]"]
+reason = "rank bits that the dispatch rule holds at 0: all of lane 0's, the upper two of lane 1's and the upper one of lanes 2 and 3"

@@ -22,12 +22,15 @@ design, bench, coverage and mutant checks at both levels. The slice is placed
 (run 15, -0.9 ps), routed and streamed to GDS (run 21) and passes signoff's
 placement, macro, grid, routing, DRC and LVS checks on that layout, but misses
 setup by 87.1 ps at SS in sign-off's own timing, and its clock tree spreads
-over about 150 ps. The top is placed with the four slices as blocks (run 18,
+over about 150 ps. A whole `signoff run` of the slice ends SIGNOFF OPEN: 24
+checks pass (equivalence, gate-level simulation, crossings, power, IR drop,
+DRC and LVS among them) and slack, clocks and electrical stand open in
+`signoff/pending`. The top is placed with the four slices as blocks (run 18,
 0.0 ps) and has a clock tree (run 20, -71.4 ps), but global routing overflows
 over slices 0 and 1 (run 13), so there is no top GDS and no whole `signoff
-run` at either level yet. The unit's clock insertion (about 700 ps) and skew
-miss their limits. Static IR drop, power, equivalence, clock-domain crossings
-and gate-level simulation have not been run. Every miss stands in
+run` of the top yet. The unit's clock insertion (about 700 ps) and skew
+miss their limits. At the top, static IR drop, power, equivalence,
+clock-domain crossings and gate-level simulation have not been run. Every miss stands in
 `signoff/pending`. The figures below come from commit 94cf776 (the slice's RTL is that of 517a7dc) and the runs
 named in `runs/README.rst`; every figure that rests on the SRAM views is an
 estimate, because those views are typical only.
@@ -47,12 +50,13 @@ estimate, because those views are typical only.
 | slice outline | 1.4:1 at 53% | 147.96 x 106.38 um (1.39:1), 53.5% on the scan netlist | run 15 |
 | channels between slices | at most 10 um | 9.72 um and 9.99 um | run 18 |
 | routing layers | M1-M6 slice, M1-M7 top | slice routed within M6 (signoff routing check) | run 22 |
-| static IR drop | 1% slice, 2% top | not run | |
+| static IR drop | 1% slice, 2% top | slice 0.89% (6.2 mV), an estimate on the SRAMs' assumed power; top not run | run 21 |
 | slice DRC and LVS | no marker beyond a stock block's | both pass (DRC on 36 of 165 windows) | run 22 |
 | cells | about 27,000 a slice, 125,000 in all | slice 26,380, top 50,666 after its tree, about 156,000 in all | runs 20, 21 |
 | throughput | 950 rows per 1,000 cycles (900 at depth 4) | 966.9 at the built depth 4, 999.8 at depth 8 (model 966.1 and 999.9) | bench, throughput script |
 | latency | at most 16 cycles | 10 cycles | bench |
 | bench, coverage, mutants | signoff bars | pass at both levels (mutants 27/30 and 17/20 top, 26/30 and 17/20 slice) | `make ci` |
+| power | (no limit) | 51.2 mW a slice on the workload, 45.3 mW of it in the eight banks (estimate) | run 21 |
 | scan | 8 core chains and 1 APB chain | stitched, flush passes on both levels' placed netlists | scan flush check |
 | four-state reset | no control output unknown | 0 unknown samples | reset check |
 
