@@ -287,7 +287,7 @@ synchronizer's asynchronous reset, so a ready falls with the reset and not at
 the next edge (finding 11). They stay off the scan chains, like the
 synchronizers. Their next value is held at 0 until the top runs, so neither
 port accepts a transfer while the window, credit and dispatch logic is still
-held (second review, case 2).
+held (design review, case R2-2).
 
 APB crossing
 ~~~~~~~~~~~~
