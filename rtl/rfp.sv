@@ -44,7 +44,7 @@ module rfp
 
   // resets
   logic rst_sync_n;
-  logic slice_rst_n;
+  logic [3:0] slice_rst_n;
   logic run;
   logic in_reset;
 
@@ -192,7 +192,7 @@ module rfp
 
   rfp_slice u_slice0 (
     .clk       (clk),
-    .rst_n     (slice_rst_n),
+    .rst_n     (slice_rst_n[0]),
     .req_valid (req_valid[7:0]),
     .req_bank  (req_bank),
     .req_row   (req_row),
@@ -215,7 +215,7 @@ module rfp
 
   rfp_slice u_slice1 (
     .clk       (clk),
-    .rst_n     (slice_rst_n),
+    .rst_n     (slice_rst_n[1]),
     .req_valid (req_valid[15:8]),
     .req_bank  (req_bank),
     .req_row   (req_row),
@@ -238,7 +238,7 @@ module rfp
 
   rfp_slice u_slice2 (
     .clk       (clk),
-    .rst_n     (slice_rst_n),
+    .rst_n     (slice_rst_n[2]),
     .req_valid (req_valid[23:16]),
     .req_bank  (req_bank),
     .req_row   (req_row),
@@ -261,7 +261,7 @@ module rfp
 
   rfp_slice u_slice3 (
     .clk       (clk),
-    .rst_n     (slice_rst_n),
+    .rst_n     (slice_rst_n[3]),
     .req_valid (req_valid[31:24]),
     .req_bank  (req_bank),
     .req_row   (req_row),

@@ -85,12 +85,18 @@ module rfp_bank_queue
     end
   end
 
-  // entries, one clock gate each
+  // Entries, one clock gate each. The gate opens on registered state and the
+  // pop alone: an entry can change only while it is empty or when the head
+  // pops. The request lanes then reach the entry's D pins through a hold
+  // multiplexer, inside the gated branch, and never the gate's enable, whose
+  // clock pin sits ahead of the branch it drives.
   logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] open_gate;
   logic [DEPTH-1:0] entry_clk;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [ENTRY_BITS-1:0] entry_next;
+    logic [ENTRY_BITS-1:0] stored;
 
     if (i < DEPTH - 1) begin : g_shift
       assign load[i] = (pop & valid[i+1]) | written[i];
@@ -100,17 +106,19 @@ module rfp_bank_queue
       assign entry_next = pushed[i];
     end
 
+    assign open_gate[i] = ~valid[i] | pop;
+
     rfp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[i]),
+      .enable      (open_gate[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
 
-    logic [ENTRY_BITS-1:0] stored;
-
     always_ff @(posedge entry_clk[i]) begin
-      stored <= entry_next;
+      if (load[i]) begin
+        stored <= entry_next;
+      end
     end
 
     assign entry[i] = stored;

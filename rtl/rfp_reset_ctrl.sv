@@ -3,7 +3,7 @@ module rfp_reset_ctrl (
   input  logic clk,
   input  logic rst_n,
   output logic rst_sync_n,
-  output logic slice_rst_n,
+  output logic [3:0] slice_rst_n,
   output logic run,
   output logic in_reset
 );
@@ -27,12 +27,22 @@ module rfp_reset_ctrl (
       count <= count + 4'd1;
   end
 
-  // slice reset
+  // Slice reset, one register for each slice so that each can stand beside
+  // its slice's pin. They hold equal values, and synthesis keeps all four.
   logic slice_release;
 
   always_ff @(posedge clk) begin
     slice_release <= count >= 4'd4;
-    slice_rst_n <= slice_release;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice_rst
+    (* keep *) logic slice_rst_q;
+
+    always_ff @(posedge clk) begin
+      slice_rst_q <= slice_release;
+    end
+
+    assign slice_rst_n[s] = slice_rst_q;
   end
 
   // run flag and the reset flag for the APB side
