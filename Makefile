@@ -10,6 +10,10 @@ STAMP := python3 flow/stamp.py
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/libs.tcl flow/setup.tcl $(wildcard constraints/*.tcl)
 
+# the slice views that every timed stage of the top reads
+VIEWS_rfp_slice =
+VIEWS_rfp = build/rfp_slice/rfp_slice.lef build/rfp_slice/rfp_slice_SS.lib build/rfp_slice/rfp_slice_FF.lib
+
 .PHONY: all ci ci-flow clean-flow rfp_slice-abstract signoff
 
 # stage targets are names, never files to remove
@@ -50,7 +54,7 @@ rfp-floorplan: rfp-synth rfp_slice-abstract
 # placement
 %-gplace: %-floorplan
 	$(STAMP) --stamp build/$*/gplace.stamp --log build/$*/gplace.log \
-	  --inputs build/$*/floorplan.odb $(SDC_$*) $(FLOW_COMMON) flow/settings/$*.tcl flow/gplace.tcl flow/checks.tcl \
+	  --inputs build/$*/floorplan.odb $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/gplace.tcl flow/checks.tcl \
 	  --outputs build/$*/gplace.odb \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) $(OPENROAD) flow/gplace.tcl
 
@@ -65,12 +69,12 @@ rfp-stitch: rfp_slice-stitch
 
 %-place: %-stitch
 	$(STAMP) --stamp build/$*/place.stamp --log build/$*/place.log \
-	  --inputs build/$*/scan.odb $(SDC_$*) $(FLOW_COMMON) flow/settings/$*.tcl flow/place.tcl flow/checks.tcl flow/report_timing.tcl \
+	  --inputs build/$*/scan.odb $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/place.tcl flow/checks.tcl flow/report_timing.tcl \
 	  --outputs build/$*/place.odb build/$*/place.def build/$*/place_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=place $(OPENROAD) flow/place.tcl
 
 # clock tree, global route, detailed route, fill and the final database
-BACK_COMMON = $(FLOW_COMMON) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/checks.tcl flow/clock_report.tcl flow/report_timing.tcl
+BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/checks.tcl flow/clock_report.tcl flow/report_timing.tcl
 
 %-cts: %-place
 	$(STAMP) --stamp build/$*/cts.stamp --log build/$*/cts.log \

@@ -179,7 +179,13 @@ the head register, so the arbiter reads the head straight from flip-flops. An
 entry holds the filter lane (3 bits), the bank row (8), the positions (24) and
 the tag (6). When the head pops, every entry moves down by one in the same
 cycle as the new entries are written at the tail. The queue entries are
-clock-gated, one gate an entry.
+clock-gated, one gate an entry. A gate opens while its entry is empty or the
+head pops, which covers every write, and a hold multiplexer on the entry's D
+pins picks the new value or the old one. The request lanes therefore reach
+only the D pins and never a gate's enable. The gate's clock pin sits ahead of
+the branch that it drives, and in the routed slice of the first pass the lanes
+missed the enable by 128 ps for that reason (run 21 of the run table). An empty
+entry is clocked every cycle, which costs clock power in an idle bank.
 
 The slice returns results on eight filter lanes, so that the window takes at
 most four writes per filter (one per slice) in a cycle instead of 32. To keep
@@ -272,7 +278,9 @@ Core reset sequence
 synchronous release) and then runs a small counter that restarts at 0 while
 the synchronized reset is low and counts up to 8 after it. The slice reset is
 "counter below 4", registered twice at the top and sent to every slice as an
-ordinary synchronous input. The top's own logic (dispatch, credits, window,
+ordinary synchronous input. The second register is built four times, one
+for each slice, so that each copy stands beside its slice's pin (one register
+for all four missed by 71 ps after the top's tree, run 20). The top's own logic (dispatch, credits, window,
 row and install ports, registers and the core side of the APB crossing) runs
 from the cycle after the counter reaches 8. For any length of the ``rst_n``
 pulse, every slice is therefore in reset for at least four cycles and leaves
@@ -594,8 +602,7 @@ for the two heaviest paths.
 * Request lanes. The top's dispatch register drives the lanes straight to the
   slice pins, and the longest wire, to slice 3, is about 300 um or 150 ps
   buffered. Inside the slice the queue write (rank decode, tail plus rank and
-  the entry select up to the enable of the entry's clock gate) took about
-  440 ps, and the lanes still have to spread from the north band into the bank
+  the entry select up to the entry's D pins) took about 440 ps, and the lanes still have to spread from the north band into the bank
   channels. We give the top 160 ps and the slice 500 ps.
 * Result lanes. The slice drives them from the result lane registers in its
   north band, so the slice needs little more than a wire to its pins. At the
@@ -647,10 +654,12 @@ clock-to-output and wire at FF do not make up the difference, the top pads the
 path. The top's hold check reads the slice's timing views, so it sees those
 paths.
 
-The request path is the tight one. The clock-gate enable of a queue entry has
-a setup of about 42 ps instead of 25 ps, so after the first synthesis the
-slice has only about 60 ps left for the lanes' wire from its pins to the
-queues. It must keep that with repair and SLVT where needed. If it cannot, the budget moves to
-the slice only if the top's placed request wire comes in under 160 ps. The
+The request path is the tight one. After the first synthesis the slice had
+only about 60 ps left for the lanes' wire from its pins to the queues, and the
+routed slice of the first pass showed the queue-entry clock gates clocked 125
+to 160 ps ahead of the mean, which took more than that margin. The lanes now
+end on the entries' D pins, clocked with the other flip-flops. The slice must
+keep its margin with repair and SLVT where needed. If it cannot, the budget
+moves to the slice only if the top's placed request wire comes in under 160 ps. The
 slice's budgets are not part of the specification's limits, so they stand in
 the slice's own sign-off configuration and are matched in its SDC.

@@ -36,7 +36,7 @@ foreach module $blackbox_modules {
 # A register whose output wire carries (* keep *) in the RTL is kept as its
 # own cell: the attribute on the wire alone does not stop equal registers
 # from being merged.
-proc
+yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1 w:* %d
 
 # generic synthesis
