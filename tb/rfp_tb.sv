@@ -1469,6 +1469,74 @@ module rfp_tb;
     end
   end
 
+  // Size-5 descriptors at bases 32 * (24 + f) give each filter all 32 banks, and the low five
+  // hash bits of its column pick the one it reads.
+  function automatic desc_t spread_desc(int f);
+    return make_desc(f % 4, 32 * (24 + f), 5);
+  endfunction
+
+  function automatic logic [63:0] bank_key(int f, int slice, int bank);
+    logic [63:0] key;
+    logic [HASH_BITS-1:0] h;
+    for (int i = 0; i < 4000; i++) begin
+      key = {$urandom, $urandom};
+      h = h3(key);
+      if ((int'(h[4:0]) ^ f) == 4 * bank + slice) return key;
+    end
+    fail($sformatf("no key sends filter %0d to slice %0d bank %0d", f, slice, bank));
+    return key;
+  endfunction
+
+  // The filters of mask must use distinct columns, and filter f reads bank banks[f].
+  function automatic logic [391:0] bank_row(logic [7:0] mask, int slice, int banks [FILTERS]);
+    logic [3:0][63:0] keys;
+    for (int c = 0; c < 4; c++) keys[c] = {$urandom, $urandom};
+    for (int f = 0; f < FILTERS; f++) if (mask[f]) keys[f % 4] = bank_key(f, slice, banks[f]);
+    return make_row(mask, keys, next_sideband());
+  endfunction
+
+  // Filter f is last granted in bank last, then its probes reach the heads of banks near and
+  // far in the same cycle. Probes of filters f ^ 1 and f ^ 2 go ahead of the one in near and
+  // hold it back for the two cycles by which the row to far comes later. Exactly one of the
+  // two may win, so a double grant shows as a wrong or lost result and a lock as a hang.
+  task automatic grant_case(int slice, int f, int near, int far, int last);
+    int banks [FILTERS];
+    logic [7:0] leaders;
+    leaders = (8'h01 << (f ^ 1)) | (8'h01 << (f ^ 2));
+    foreach (banks[i]) banks[i] = near;
+    wait_drained();
+    banks[f] = last;
+    push_row(bank_row(8'h01 << f, slice, banks));
+    push_row(bank_row(leaders, slice, banks));
+    banks[f] = near;
+    push_row(bank_row(8'h01 << f, slice, banks));
+    banks[f] = far;
+    push_row(bank_row(8'h01 << f, slice, banks));
+  endtask
+
+  // every filter, every pair of banks, and the last grant below, between and above the pair
+  task automatic grant_order();
+    int cases;
+    int last;
+    cases = 0;
+    for (int f = 0; f < FILTERS; f++) set_desc(f, spread_desc(f));
+    for (int f = 0; f < FILTERS; f++)
+      for (int near = 0; near < 8; near++)
+        for (int far = near + 1; far < 8; far++)
+          for (int region = 0; region < 3; region++) begin
+            case (region)
+              0: last = near == 0 ? -1 : $urandom_range(near - 1);
+              1: last = $urandom_range(far - 1, near);
+              default: last = $urandom_range(7, far);
+            endcase
+            if (last < 0) continue;
+            grant_case(cases % 4, f, near, far, last);
+            cases++;
+          end
+    wait_drained();
+    note($sformatf("grant order: %0d cases", cases));
+  endtask
+
   task automatic test_bank_conflict();
     int bank;
     install_range(0, 2048, 2);
@@ -1498,6 +1566,7 @@ module rfp_tb;
       for (int r = 0; r < 300; r++) push_row(known_row(8'hFF));
       wait_drained();
     end
+    grant_order();
     check_counters_exact();
   endtask
 
@@ -1645,10 +1714,12 @@ module rfp_tb;
     if (bound_checks == first_bound) fail($sformatf("install to block %h not checked by its age", target));
   endtask
 
-  // rows with 4, 5 and 8 probes in one bank, each into an idle unit
+  // Rows with 4, 5, 7 and 8 probes in one bank, each into an idle unit. The masks with a gap put
+  // a lane other than their own into the upper rank slots, which a queue of six or more entries takes
+  // in one cycle.
   task automatic conflict_sweep(int slice);
-    logic [7:0] masks [4];
-    masks = '{8'h0F, 8'hF0, 8'h1F, 8'hFF};
+    logic [7:0] masks [6];
+    masks = '{8'h0F, 8'hF0, 8'h1F, 8'hFF, 8'hFE, 8'hDF};
     foreach (masks[i]) begin
       wait_drained();
       wait_cycles(8);
