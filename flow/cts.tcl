@@ -33,13 +33,16 @@ read_constraints $::env(SDC)
 
 # tree
 set buffers [list $clock_buffer BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L]
+set cluster_args {}
+if {[info exists sink_cluster_size]} {
+  set cluster_args [list -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter]
+}
+if {![info exists clock_tree_args]} { set clock_tree_args {} }
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $buffers -sink_clustering_enable \
-  -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
-  -apply_ndr none
+  {*}$cluster_args {*}$clock_tree_args -apply_ndr none
 repair_clock_nets
 
-# each SRAM clock pin on the nearest leaf net of the register tree, never on
-# one behind a clock gate
+# whether a buffer's input reaches the clock port through buffers alone
 proc ungated_leaf {inst} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [[$inst findITerm A] getNet]
@@ -53,33 +56,159 @@ proc ungated_leaf {inst} {
   }
   return 0
 }
+
+# trunk buffers off the banks
+# Told to ignore the banks, the tree builder leaves trunk buffers on them,
+# and the legalizer would push each to the nearer channel, which put up to
+# 40 um of detour on one half of the tree. They go straight north of their
+# bank column instead, which lengthens both halves alike.
+if {"-no_obstruction_aware" in $clock_tree_args} {
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend banks [$inst getBBox] }
+  }
+  set clearance [expr {int([lindex $macro_halo 1] * 1000) + 300}]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || ![ungated_leaf $inst]} continue
+    set trunk 1
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[$sink getMTerm] getIoType] eq "INPUT" && ![regexp {^(clkbuf|delaybuf)} [[$sink getInst] getName]]} { set trunk 0 }
+    }
+    if {!$trunk} continue
+    lassign [$inst getLocation] x y
+    set top ""
+    foreach box $banks {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set top [$box yMax] }
+    }
+    if {$top eq ""} continue
+    foreach box $banks {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && [$box yMax] > $top} { set top [$box yMax] }
+    }
+    $inst setLocation $x [expr {$top + $clearance}]
+    puts [format "clock trunk: %s moved north from %.1f to %.1f um" [$inst getName] \
+      [expr {$y / 1000.0}] [expr {($top + $clearance) / 1000.0}]]
+  }
+}
+
+# register leaves, never one behind a clock gate or one that feeds gates
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || ![ungated_leaf $inst]} continue
+  set flops 0
+  set gates 0
   foreach sink [$net getITerms] {
-    if {[[$sink getMTerm] getName] eq "CLK" && [[$sink getInst] getMaster] ne [$inst getMaster]} {
-      set box [$inst getBBox]
-      lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      break
+    if {[[$sink getMTerm] getIoType] ne "INPUT"} continue
+    set master [[$sink getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      incr gates
+    } elseif {[[$sink getMTerm] getName] eq "CLK" && $master ne [$inst getMaster]} {
+      incr flops
     }
   }
+  if {$flops == 0 || $gates > 0} continue
+  set box [$inst getBBox]
+  lappend leaves [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# SRAM clock pins
+# A bank's clock pin carries about 25 fF, as much as 40 flops, and stands
+# up to 30 um from the nearest leaf, so on a leaf it slowed that leaf's
+# flops and reached 75 ps of slew. Where the settings name a buffer, each
+# pin gets one of its own at the bank's edge, fed from the net above the
+# nearest leaf, so the bank is clocked at the depth of the flops.
 foreach entry $held {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf inst leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} { set best $net; set best_distance $distance }
+    if {$distance < $best_distance} { set best $inst; set best_distance $distance }
   }
   if {$best eq ""} { error "no leaf clock net for [[$iterm getInst] getName]" }
-  $iterm connect $best
-  puts [format "sram clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  set sram [$iterm getInst]
+  set pin "[$sram getName]/[[$iterm getMTerm] getName]"
+  if {![info exists sram_clock_buffer]} {
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "sram clock: %s on %s, %.1f um away" $pin [[[$best findITerm Y] getNet] getName] \
+      [expr {$best_distance / 1000.0}]]
+    continue
+  }
+  $iterm connect [[$best findITerm A] getNet]
+  set box [$sram getBBox]
+  set buffer_x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 3000 : [$box xMax] + 3000}]
+  set name sram_clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin] -buffer_name $name \
+    -net_name ${name}_net -location [list [expr {$buffer_x / 1000.0}] [expr {$y / 1000.0}]]
+  puts [format "sram clock: %s through %s from %s, %.1f um from the leaf" $pin $name \
+    [[[$best findITerm A] getNet] getName] [expr {$best_distance / 1000.0}]]
+}
+
+# gated branches against the free flops
+# The tree builder balances the gates on its own estimate, and with the
+# trunk legal the queue entries came out 10 to 30 ps ahead of the free
+# flops. Each buffer that feeds gates whose flops run early by more than
+# the margin gets a buffer ahead of it, which holds the gates' pin slew
+# and adds about 18 ps at SS.
+proc clock_sinks_below {output} {
+  set found {}
+  if {[$output getNet] eq "NULL"} { return {} }
+  foreach sink [[$output getNet] getITerms] {
+    if {[[$sink getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$sink getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend found {*}[clock_sinks_below [$inst findITerm Y]]
+    } else {
+      lappend found [get_pins "[$inst getName]/[[$sink getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+if {[info exists gate_trim_buffer]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set free_flops {}
+  foreach leaf $leaves {
+    foreach pin [clock_sinks_below [[lindex $leaf 0] findITerm Y]] {
+      if {![get_property [get_cells -of_objects $pin] is_macro]} { lappend free_flops $pin }
+    }
+  }
+  set free_mean [mean_arrival $free_flops]
+  set trimmed 0
+  for {set round 0} {$round < 3} {incr round} {
+    set inserted 0
+    foreach net [$block getNets] {
+      set gates {}
+      set driver ""
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {[[$sink getMTerm] getIoType] eq "OUTPUT"} { set driver $inst }
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$sink getMTerm] getName] eq "CLK"} { lappend gates $inst }
+      }
+      if {[llength $gates] == 0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      set flops {}
+      foreach gate $gates { lappend flops {*}[clock_sinks_below [$gate findITerm GCLK]] }
+      if {[llength $flops] == 0} continue
+      set early [expr {$free_mean - [mean_arrival $flops]}]
+      if {$early < $gate_trim_margin} continue
+      lassign [$driver getLocation] x y
+      set name clktrim_[incr trimmed]
+      insert_buffer -buffer_cell $gate_trim_buffer -load_pins [get_pins "[$driver getName]/A"] -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      puts [format "clock trim: %s ahead of %s and %d gates, %.1f ps early" $name [$driver getName] [llength $gates] $early]
+      incr inserted
+    }
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+  }
 }
 
 # Port budgets follow the built tree, so the constraints are read again.

@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 
 # Without -allow_congestion the router stops on any overflow left after its iterations.
 set layers $bottom_routing_layer-$top_routing_layer
-set_routing_layers -signal $layers -clock $layers
+if {![info exists clock_routing_layers]} { set clock_routing_layers $layers }
+set_routing_layers -signal $layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $layers $layer_adjustment
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
@@ -21,7 +22,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 if {$grt_setup_repair} {
-  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  if {![info exists grt_setup_args]} { set grt_setup_args {} }
+  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" {*}$grt_setup_args
 }
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -global -left 1 -right 1
