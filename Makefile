@@ -12,7 +12,8 @@ FLOW_COMMON := flow/libs.tcl flow/setup.tcl $(wildcard constraints/*.tcl)
 
 # the slice views that every timed stage of the top reads
 VIEWS_rfp_slice =
-VIEWS_rfp = build/rfp_slice/rfp_slice.lef build/rfp_slice/rfp_slice_SS.lib build/rfp_slice/rfp_slice_FF.lib
+VIEWS_rfp = build/rfp_slice/rfp_slice.lef build/rfp_slice/rfp_slice_SS.lib build/rfp_slice/rfp_slice_FF.lib \
+  build/rfp_slice/rfp_slice_clock_SS.txt
 
 .PHONY: all ci ci-flow clean-flow rfp_slice-abstract signoff
 
@@ -73,7 +74,7 @@ rfp-stitch: rfp_slice-stitch
 	  --outputs build/$*/place.odb build/$*/place.def build/$*/place_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=place $(OPENROAD) flow/place.tcl
 
-# clock tree, global route, detailed route, fill and the final database
+# clock tree, global route, detailed route, timing ECO, fill and the final database
 BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/checks.tcl flow/clock_report.tcl flow/report_timing.tcl
 
 %-cts: %-place
@@ -84,7 +85,7 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_r
 
 %-grt: %-cts
 	$(STAMP) --stamp build/$*/grt.stamp --log build/$*/grt.log \
-	  --inputs build/$*/cts.odb $(SDC_$*) $(BACK_COMMON) flow/grt.tcl \
+	  --inputs build/$*/cts.odb $(SDC_$*) $(BACK_COMMON) flow/global_route.tcl flow/grt.tcl \
 	  --outputs build/$*/grt.odb build/$*/grt_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=grt $(OPENROAD) flow/grt.tcl
 
@@ -94,9 +95,16 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_r
 	  --outputs build/$*/route.odb build/$*/route_drc.rpt \
 	  -- env LEVEL=$* OUT=build/$* $(OPENROAD) flow/route.tcl
 
-%-final: %-route
+# timing ECO on extracted parasitics, the routed database unchanged when nothing fails
+%-eco: %-route
+	$(STAMP) --stamp build/$*/eco.stamp --log build/$*/eco.log \
+	  --inputs build/$*/route.odb build/$*/route_drc.rpt $(SDC_$*) $(BACK_COMMON) flow/settings/$*_eco.tcl flow/global_route.tcl flow/eco.tcl \
+	  --outputs build/$*/eco.odb build/$*/eco_drc.rpt \
+	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=eco $(OPENROAD) flow/eco.tcl
+
+%-final: %-eco
 	$(STAMP) --stamp build/$*/final.stamp --log build/$*/final.log \
-	  --inputs build/$*/route.odb build/$*/route_drc.rpt $(SDC_$*) $(BACK_COMMON) flow/final.tcl \
+	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(SDC_$*) $(BACK_COMMON) flow/final.tcl \
 	  --outputs build/$*/final.odb build/$*/final.def build/$*/final.v build/$*/final.spef build/$*/final_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=final $(OPENROAD) flow/final.tcl
 
@@ -127,6 +135,7 @@ rfp_slice-abstract: rfp_slice-$(SLICE_VIEWS)
 	$(STAMP) --stamp build/rfp_slice/abstract.stamp --log build/rfp_slice/abstract.log \
 	  --inputs $(SLICE_VIEW_INPUTS) $(SDC_rfp_slice) $(FLOW_COMMON) flow/settings/rfp_slice.tcl flow/abstract.tcl \
 	  --outputs build/rfp_slice/rfp_slice.lef build/rfp_slice/rfp_slice_SS.lib build/rfp_slice/rfp_slice_FF.lib build/rfp_slice/rfp_slice_TT.lib \
+    build/rfp_slice/rfp_slice_clock_SS.txt build/rfp_slice/rfp_slice_clock_FF.txt build/rfp_slice/rfp_slice_clock_TT.txt \
 	  -- sh -c 'for corner in SS FF TT; do env LEVEL=rfp_slice OUT=build/rfp_slice SDC=$(SDC_rfp_slice) CORNER=$$corner VIEW_STAGE=$(SLICE_VIEWS) $(OPENROAD) flow/abstract.tcl || exit 1; done'
 
 clean-flow:

@@ -27,6 +27,14 @@ switch $stage {
   default { error "no views from stage $stage" }
 }
 
+# mean register clock arrival, which the top's tree balances against
+set sum 0.0
+set registers [all_registers -edge_triggered -clock_pins]
+foreach pin $registers { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+set insertion [open $out/rfp_slice_clock_$corner.txt w]
+puts $insertion [format "clock_insertion_mean_ps %.1f" [expr {$sum / [llength $registers]}]]
+close $insertion
+
 write_timing_model -library_name rfp_slice_$corner -cell_name rfp_slice $out/rfp_slice_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/rfp_slice.lef

@@ -11,12 +11,18 @@ set block [ord::get_db_block]
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the flops, so their clock pins wait off the net until the
-# register tree is built. The slices at the top stay on the tree, which
-# balances them by the insertion delay in their timing views.
+# register tree is built. The slices' clock pins wait too, for a branch of
+# their own.
 set held {}
+set slice_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "rfp_slice"} continue
+  if {![$master isBlock]} continue
+  if {[$master getName] eq "rfp_slice"} {
+    lappend slice_pins [$inst findITerm clk]
+    [$inst findITerm clk] disconnect
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
     lappend held [list $iterm [$iterm getNet]]
@@ -209,6 +215,83 @@ if {[info exists gate_trim_buffer]} {
     if {$inserted == 0} break
     estimate_parasitics -placement
   }
+}
+
+# slice branch
+# Left on the tree, the four slice clock pins shared one leaf in the middle
+# of the die (120 ps of wire) and the top's registers were delayed to the
+# slices' latest leaf. The port now drives two roots, one for the built
+# trees and one for a slice branch with a buffer at each clock pin, and the
+# earlier of the two is delayed until the top's registers meet the slices'
+# mean.
+proc late_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# insert_buffer may add a number to the name that it is given
+proc inserted {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix* [$inst getName]]} { return $inst }
+  }
+  error "no instance named $prefix"
+}
+if {[llength $slice_pins] > 0} {
+  set port_net [[$block findBTerm clk] getNet]
+  set tree_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    lappend tree_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [[$iterm getInst] getLocation] root_x root_y
+  }
+  insert_buffer -buffer_cell $slice_clock_buffer -load_pins $tree_loads -buffer_name top_clock_root \
+    -net_name top_clock -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0 + 2.0}]]
+  foreach iterm $slice_pins { $iterm connect $port_net }
+  set loads {}
+  foreach iterm $slice_pins { lappend loads [get_pins "[[$iterm getInst] getName]/clk"] }
+  insert_buffer -buffer_cell $slice_clock_buffer -load_pins $loads -buffer_name slice_clock_root \
+    -net_name slice_clock -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0 - 2.0}]]
+  foreach iterm $slice_pins {
+    set slice [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $slice/clk] \
+      -buffer_name slice_clock_$slice -net_name slice_clock_$slice \
+      -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0 + 1.5}]]
+  }
+
+  # branch balance
+  set insertion_file [file dirname [lindex $block_lefs 0]]/rfp_slice_clock_SS.txt
+  if {![regexp {clock_insertion_mean_ps ([0-9.]+)} [exec cat $insertion_file] -> slice_insertion]} {
+    error "no clock_insertion_mean_ps in $insertion_file"
+  }
+  set_propagated_clock [all_clocks]
+  set registers [all_registers -clock clk -edge_triggered -clock_pins]
+  set heads(top) [inserted top_clock_root]
+  set heads(slice) [inserted slice_clock_root]
+  set step_delay 0.0
+  set count 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set top_mean [late_mean $registers]
+    set slice_mean [expr {[late_mean $loads] + $slice_insertion}]
+    puts [format "slice branch: top registers %.1f ps, slice registers %.1f ps (%.1f at the pins)" \
+      $top_mean $slice_mean [expr {$slice_mean - $slice_insertion}]]
+    set gap [expr {abs($top_mean - $slice_mean)}]
+    if {$round > 0} { set step_delay [expr {abs($gap - $last_gap) / $added}] }
+    if {$gap < $branch_tolerance} break
+    set early [expr {$top_mean < $slice_mean ? "top" : "slice"}]
+    set added [expr {$step_delay > 0 ? max(1, int($gap / $step_delay)) : 1}]
+    for {set buffer 0} {$buffer < $added} {incr buffer} {
+      incr count
+      insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins "[$heads($early) getName]/A"] \
+        -buffer_name branch_delay_$count -net_name branch_delay_$count \
+        -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0 + 2.0}]]
+      set heads($early) [inserted branch_delay_$count]
+    }
+    set last_gap $gap
+  }
+  puts "slice branch: $count delay buffers"
 }
 
 # Port budgets follow the built tree, so the constraints are read again.

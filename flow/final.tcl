@@ -5,7 +5,7 @@ source flow/checks.tcl
 source flow/clock_report.tcl
 source flow/settings/${level}_route.tcl
 read_timing_views
-read_db $out/route.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -33,8 +33,8 @@ report_clock_arrivals $out/final_clock.rpt
 source flow/report_timing.tcl
 
 # Router markers stop the stage once the database and reports are written.
-set markers [regexp -all -line {^\s*violation type:} [exec cat $out/route_drc.rpt]]
+set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
 set report [open $out/final_timing.rpt a]
 puts $report "router markers $markers"
 close $report
-if {$markers > 0} { error "detailed route left $markers markers, see $out/route_drc.rpt" }
+if {$markers > 0} { error "detailed route left $markers markers, see $out/eco_drc.rpt" }

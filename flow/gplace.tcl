@@ -7,7 +7,8 @@ read_db $out/floorplan.odb
 read_constraints $::env(SDC)
 check_constraints
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+if {![info exists place_args]} { set place_args {} }
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 {*}$place_args
 
 global_connect
 check_macros $macro_boundary

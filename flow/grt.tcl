@@ -11,11 +11,8 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Without -allow_congestion the router stops on any overflow left after its iterations.
-set layers $bottom_routing_layer-$top_routing_layer
-if {![info exists clock_routing_layers]} { set clock_routing_layers $layers }
-set_routing_layers -signal $layers -clock $clock_routing_layers
-set_global_routing_layer_adjustment $layers $layer_adjustment
-global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+source flow/global_route.tcl
+route_globally $out/grt_congestion.rpt
 
 # repair
 estimate_parasitics -global_routing
@@ -34,6 +31,7 @@ check_placement -verbose
 global_connect
 check_macros $macro_boundary
 check_supplies
+release_grid_ceiling
 write_db $out/grt.odb
 
 # reports

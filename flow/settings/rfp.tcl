@@ -24,6 +24,10 @@ set dispatch_depth 6.48
 
 # placement
 set place_density 0.55
+# The retire window, the sideband SRAMs and the result registers crowd the
+# east end of the band, where global route overflowed by about 3,000 after
+# ten passes. Routability-driven placement spreads them (457 left).
+set place_args {-routability_driven}
 set repair_setup_at_place 1
 
 # clock tree

@@ -1,0 +1,56 @@
+# Global router setup shared by the global-route and ECO stages
+
+proc route_globally {report} {
+  global bottom_routing_layer top_routing_layer layer_adjustment clock_routing_layers
+  global grid_ceiling gcell_size pin_row_reach layer_adjustments
+  set layers $bottom_routing_layer-$top_routing_layer
+  if {![info exists clock_routing_layers]} { set clock_routing_layers $layers }
+  set_routing_layers -signal $layers -clock $clock_routing_layers
+  set_global_routing_layer_adjustment $layers $layer_adjustment
+  if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+
+  # The router shuts the top routing layer over any block that obstructs the
+  # layer just below it, so at the top M7 is shut over the slices. With one more
+  # layer on the grid it only halves M7 there, so that layer goes on at no
+  # capacity and comes off again before the database is written.
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+  if {[info exists grid_ceiling] && $grid_ceiling} {
+    set ceiling [$tech findRoutingLayer [expr {$top_level + 1}]]
+    $block setMaxRoutingLayer [$ceiling getRoutingLevel]
+    set_global_routing_layer_adjustment [$ceiling getName] 1.0
+    # Derated as well, M7 has 3 tracks a gcell over the slices for about 4.8
+    # pins a micron below them. It has no pins or vias there, so it is not derated.
+    set_global_routing_layer_adjustment $top_routing_layer 0
+  }
+
+  # From the die corner, the gcell row that holds the pins of the lower slices
+  # lies wholly inside them, and the router stacks those pins' vias on their
+  # obstructed M6. The rows are moved up so that this one reaches into the channel.
+  set grid_origin {0 0}
+  if {[info exists pin_row_reach]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set lower_edge {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == 0} {
+        lappend lower_edge [[$inst getBBox] yMax]
+      }
+    }
+    set gcell [expr {round($gcell_size * $dbu)}]
+    set offset [expr {([tcl::mathfunc::min {*}$lower_edge] + round($pin_row_reach * $dbu)) % $gcell}]
+    set grid_origin [list 0 $offset]
+  }
+  global_route -grid_origin $grid_origin -congestion_report_file $report -verbose
+}
+
+# the ceiling layer comes off before a database is written
+proc release_grid_ceiling {} {
+  global top_routing_layer
+  set level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
+  [ord::get_db_block] setMaxRoutingLayer $level
+}
