@@ -380,10 +380,10 @@ placement, against the 125,000 first estimated.
 Floorplan
 ---------
 
-The slice is a landscape rectangle of 147.96 x 106.38 um (1.39:1), whose
-core of 146.88 x 105.30 um holds the cells and the eight banks at 53.7%
+The slice is a landscape rectangle of 152.28 x 109.35 um (1.39:1), whose
+core of 151.20 x 108.27 um holds the cells and the eight banks at 53.5%
 utilization, counted as (cell area + macro area) / core area on the scan
-netlist. The banks stand in two rows of four along the south edge. In each row
+netlist of the frozen RTL. The banks stand in two rows of four along the south edge. In each row
 two pairs face each other across a 40 um logic channel: the left bank of a pair
 is mirrored so that its pins, which the kit puts on the left edge on M4, face
 right, and the right bank is unmirrored so that its pins face left. The two
@@ -394,7 +394,7 @@ stage, the result lanes and the install register. Every slice pin is on the
 north edge on M5, and the slice routes on M1 to M6 with its supply pins on M6.
 
 The top is a 2 x 2 array of slices under a 40 um logic band along the north
-edge, on a die of 305.64 x 262.71 um. Slices 0 and 1 lie directly below the
+edge, on a die of 314.28 x 268.65 um. Slices 0 and 1 lie directly below the
 band and slices 2 and 3 below them, all unrotated, so that the pins of slices 2
 and 3 face the 10 um channel between the slice rows. The channels are 9.72 um
 (vertical) and 9.99 um (horizontal) and hold only buffers and taps. The band
@@ -422,8 +422,30 @@ pins, 300 ps inside a slice and 45 ps of margin, and as 40 ps of skew within
 a slice, 40 ps between the top's registers and the slices' and 20 ps of
 margin. Each level's tree is built with ``clock_tree_synthesis`` on M5 wire
 estimates and BUFx12-class buffers. The SRAM clock pins are kept off the
-macro tree and hung on the register tree afterwards. The top's tree is
-balanced to the slices' measured insertion.
+macro tree and hung on the register tree afterwards.
+
+In the slice the banks fill the middle, where the tree builder wants its
+trunk. Its trunk buffers are moved north of their bank column, each bank gets
+a clock buffer of its own fed from above a register leaf, and a gated branch
+that runs early gets a trim buffer ahead of its gates. The slice's clock is
+routed on M5 and M6 only, as it was estimated.
+
+At the top the slices' clock pins stay off the built tree. The ``clk`` port
+drives two roots, one for the top's own tree and one for a slice branch with
+a buffer at each slice clock pin. The earlier of the two is then delayed, one
+buffer at a time, until the top's registers meet the slices' mean register
+arrival, which the slice's timing views record.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that moved the queue-entry clock gates onto
+registered state and gave each slice its own reset register. The outline
+freezes with it: the slice die of 152.28 x 109.35 um (core 151.20 x
+108.27 um, 1.4:1 at 53.5% on the scan netlist) and the top die of 314.28 x
+268.65 um, which is two slices wide plus a 9.72 um channel and two slices
+tall plus a 9.99 um channel and the 39.96 um band. From here on an RTL
+change needs a reason from a report, a review or a failing test.
 
 Constraints and budgets
 -----------------------

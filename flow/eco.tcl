@@ -25,12 +25,17 @@ proc worst {delay corner} {
 set before [list [worst max SS] [worst min FF] [worst min SS]]
 puts [format "eco: before, setup SS %.1f ps, hold FF %.1f ps, hold SS %.1f ps" {*}$before]
 
-set needed 0
-foreach slack $before {
-  if {$slack < 0} { set needed 1 }
+# The final stage's Vt swap mends small setup misses without rerouting, so
+# a miss starts a reroute only below its trigger.
+if {![info exists eco_setup_trigger]} { set eco_setup_trigger 0 }
+if {![info exists eco_hold_trigger]} { set eco_hold_trigger 0 }
+set needed [expr {[lindex $before 0] < $eco_setup_trigger}]
+foreach slack [lrange $before 1 end] {
+  if {$slack < $eco_hold_trigger} { set needed 1 }
 }
+if {[info exists eco_enabled] && !$eco_enabled} { set needed 0 }
 if {!$needed} {
-  puts "eco: no violation, the routed database goes on unchanged"
+  puts "eco: nothing below the triggers, the routed database goes on unchanged"
   file copy -force $out/route_drc.rpt $out/eco_drc.rpt
   write_db $out/eco.odb
   exit

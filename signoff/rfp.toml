@@ -52,9 +52,16 @@ model = ["rtl/sim/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.v"]
 
+# The widest register that software writes is a descriptor (bits 18:0), and every register is a word.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has write data above bit 18, and the two byte-address bits of a word access are ignored"
+
 # scan
+# The stitch rewires the slices' scan_in pins to the top's lockup latches. With scan_en at 0 no slice reads them.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis, so the RTL ties scan_out low"
@@ -68,7 +75,7 @@ reason = "lockup latches between the top's chain segments and the slices', where
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
-modes = ["func"]
+modes = ["func", "func_eco"]
 reason = "asynchronous assertion, released through rfp_reset_sync in each domain"
 
 [[crossing]]
