@@ -18,6 +18,7 @@ The records below explain the runs that changed the plan or the flow:
 * Top placement: request wires and scan lockups (``top_place.rst``)
 * Top global route: overflow over slices 0 and 1 (``top_global_route.rst``)
 * Sign-off timing of the routed slice (``slice_signoff_timing.rst``)
+* Second pass: balanced trees, the routed ECO and the top's global route (``second_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +254,196 @@ The records below explain the runs that changed the plan or the flow:
      - 0
      - 26,380
      - 3,216.3
+   * - 23
+     - rfp_slice
+     - place (commit dee1d15 RTL: queue gates on registered state, four slice reset registers)
+     - -7.2
+     - -78.3
+     - -5.0
+     - -
+     - -
+     - 28,437
+     - 3,482.1
+   * - 24
+     - rfp_slice
+     - cts (first-pass tree settings)
+     - -32.8
+     - -767.4
+     - -27.2
+     - -
+     - -
+     - 30,967
+     - 3,753.3
+   * - 25
+     - rfp_slice
+     - grt (first-pass tree, no setup repair)
+     - -61.9
+     - -30,087.5
+     - 0.0
+     - 0
+     - -
+     - 31,862
+     - 3,818.5
+   * - 26
+     - rfp_slice
+     - cts (balanced tree, commit 74f7cce)
+     - -8.9
+     - -
+     - 0.0
+     - -
+     - -
+     - 30,432
+     - 3,717.8
+   * - 27
+     - rfp_slice
+     - grt (clock on M5 and M6, setup repair on the worst fifth)
+     - -7.0
+     - -157.9
+     - 0.0
+     - 0
+     - -
+     - 30,588
+     - 3,761.5
+   * - 28
+     - rfp_slice
+     - route, final
+     - -50.1
+     - -4,396.9
+     - 0.0
+     - 0
+     - 0
+     - 30,588
+     - 3,761.5
+   * - 29
+     - rfp_slice
+     - eco (changed nets rerouted; failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 30
+     - rfp_slice
+     - eco (whole reroute), final, gds
+     - -23.3
+     - -1,393.4
+     - 0.0
+     - 0
+     - 0
+     - 30,588
+     - 3,770.1
+   * - 31
+     - rfp_slice
+     - final with the resizer's Vt move (failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 32
+     - rfp_slice
+     - final with a Vt swap by name on the extracted design (three tries, none kept)
+     - 0.0 to -6.1
+     - -
+     - 0.0 to -11.0
+     - 0
+     - 0
+     - 30,588
+     - 3,770.1
+   * - 33
+     - rfp
+     - trial cts (slice views of run 26, stock macro tree)
+     - -29.4
+     - -
+     - 0.0
+     - -
+     - -
+     - 50,614
+     - 6,443.1
+   * - 34
+     - rfp
+     - trial cts (macro clusters of 40 um)
+     - -116.9
+     - -
+     - 0.0
+     - -
+     - -
+     - 52,837
+     - 6,642.7
+   * - 35
+     - rfp
+     - trial global-route probes on placed databases
+     - -
+     - -
+     - -
+     - 457 to 3,327
+     - -
+     - -
+     - -
+   * - 36
+     - rfp
+     - floorplan to place (views of run 30)
+     - 0.0
+     - 0.0
+     - -12.4
+     - -
+     - -
+     - 41,423
+     - 5,570.4
+   * - 37
+     - rfp
+     - cts (slice branch)
+     - -5.9
+     - -37.0
+     - 0.0
+     - -
+     - -
+     - 47,422
+     - 6,170.0
+   * - 38
+     - rfp
+     - grt (M8 ceiling, gcell rows moved, M6 at 0.1)
+     - -71.9
+     - -5,441.2
+     - -22.8
+     - 0
+     - -
+     - 50,139
+     - 6,387.0
+   * - 39
+     - rfp
+     - route (run 38's database)
+     - -
+     - -
+     - -
+     - 0
+     - 2
+     - 50,139
+     - 6,387.0
+   * - 40
+     - rfp
+     - eco (held back), final, gds
+     - -66.8
+     - -9,086.2
+     - -20.6
+     - 0
+     - 2
+     - 50,139
+     - 6,387.0
+   * - 41
+     - rfp_slice
+     - final, gds and views again from run 30's routed database
+     - see run 30
+     - -
+     - -
+     - 0
+     - 0
+     - 30,588
+     - 3,770.1
 
 Notes on the runs
 -----------------
@@ -301,3 +492,17 @@ Run 21 (rfp_slice, route, final, gds (database of run 19)). Bank-row gap cleared
 
 Run 22 (rfp_slice, checks on run 21). Slice views rewritten from final.odb and final.spef, one session per corner (SS, FF, TT). signoff --early on final.odb: PARTIAL, placement (taps), exceptions, constrained and sdc pass. signoff --only placement,macros,grid,routing: all four pass (wire 226,500 um). signoff --only drc,lvs: both pass (DRC on 36 of 165 windows; 13,921 markers in the 12 stock-block rules, not judged). Timing, clocks, power, IR, equivalence and the rest were not run.
 
+Runs 23 to 38 are explained in ``second_pass.rst``. Run 29 stopped in detailed
+routing with over a million violations and ``checkConnectivity break``. Run 31
+stopped in the placement check because the resizer's Vt move put three cells
+on other footprints. Run 32 swapped cells to SLVT by name: the first try also
+swapped clock-tree buffers and left hold at -11.0 ps at FF, the second ended
+the global router's incremental mode and so took 1,372 nets off their wires,
+and the third (setup -6.1 ps in the flow's timing, 0 in sign-off's) broke the
+routing, DRC and LVS checks of the sign-off command (13,522 M2 minimum-area
+and 12,462 V1 enclosure markers, three M2 shapes missing from the GDS), for a
+cause not found in this pass. The Vt swap was taken out of the final stage,
+and run 41 rebuilt the final database from run 30's routed one. Runs 33 to 35 ran in a separate checkout at 4
+threads, on views of run 26's clock tree, and changed only what went into the
+flow. Runs 36 to 38 ran from make with the slice stages marked as made
+(``make -o``), so that edits of shared scripts did not rerun the slice.

@@ -1,14 +1,28 @@
 name,figure,value
+rfp,bench_rows_per_kcycle,966.9
+rfp,cell_area_um2,6386.99
+rfp,core_area_um2,84431.3
+rfp,die_area_um2,84431.3
+rfp,excepted_endpoints,1330
+rfp,exceptions,15
+rfp,hold_slack_ns,-0.020594
+rfp,max_delays_ns,0.888
+rfp,period_ns,0.888
+rfp,power_mw,260.985
+rfp,setup_slack_ns,-0.136894
+rfp,synth_cells,39908
+rfp,timed_endpoints,41894
+rfp,wire_length_um,606115
 rfp_slice,bench_rows_per_kcycle,966.9
-rfp_slice,cell_area_um2,3216.35
-rfp_slice,core_area_um2,15426.8
-rfp_slice,die_area_um2,15700
+rfp_slice,cell_area_um2,3770.07
+rfp_slice,core_area_um2,16370.4
+rfp_slice,die_area_um2,16651.8
 rfp_slice,excepted_endpoints,0
 rfp_slice,exceptions,2
-rfp_slice,hold_slack_ns,0.003536
+rfp_slice,hold_slack_ns,0.001368
 rfp_slice,period_ns,0.888
-rfp_slice,power_mw,51.2242
-rfp_slice,setup_slack_ns,-0.087144
-rfp_slice,synth_cells,22888
+rfp_slice,power_mw,55.5315
+rfp_slice,setup_slack_ns,-0.000368
+rfp_slice,synth_cells,27958
 rfp_slice,timed_endpoints,13281
-rfp_slice,wire_length_um,226496
+rfp_slice,wire_length_um,254961

@@ -117,4 +117,4 @@ reason = "loaded before the acknowledge rises and read by the APB side only once
 
 # power on the bench's sustained run
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
