@@ -1,7 +1,7 @@
 Second pass: balanced trees, the routed ECO and the top's global route
 ======================================================================
 
-Runs 23 to 36 of the run table. They start from two RTL changes that the
+Runs 23 to 41 of the run table. They start from two RTL changes that the
 first pass asked for, with the reasons from its reports:
 
 * The queue-entry clock gates open on registered state and the pop
@@ -143,7 +143,7 @@ die, 120 ps of wire from it, and the top's registers sat at 630 to 690 ps
 (trial on the slice's clock-tree views). Smaller macro clusters gave the four
 slices 249 to 411 ps. The top's tree now keeps the slices' clock pins off the
 built tree and gives them a branch of their own, and the earlier branch is
-delayed until the top's registers meet the slices' mean. In run 33 the branch
+delayed until the top's registers meet the slices' mean. In run 37 the branch
 took four delay buffers:
 
 .. code-block:: text
