@@ -330,7 +330,12 @@ chains. The scan ports are in the RTL and tied off there, and the chains are
 stitched after synthesis by location.
 
 Clock gates (``rfp_clock_gate``, test enable on ``scan_en``) gate the bank
-queue entries, the window entries and the descriptor registers.
+queue entries, the window entries and the descriptor registers. Every gate's
+enable comes from registered state of its own block: a queue entry's gate
+opens while the entry is empty or the head pops, and a window entry's while
+it is allocated with a filter pending, or at its allocation. The lanes that
+arrive from another block (requests in a slice, results at the top) go only
+to the D pins, which the gate's clock reaches later than the gate itself.
 
 Sizes
 -----
@@ -446,6 +451,16 @@ freezes with it: the slice die of 152.28 x 109.35 um (core 151.20 x
 268.65 um, which is two slices wide plus a 9.72 um channel and two slices
 tall plus a 9.99 um channel and the 39.96 um band. From here on an RTL
 change needs a reason from a report, a review or a failing test.
+
+Changes after the freeze:
+
+* The retire window's entry clock gates open on registered state, the
+  entry's valid bit with a pending filter, or its allocation, in place of
+  the decoded slice results. Reason: the top's routed timing of run 40, in
+  which the worst setup class (-136.9 ps at SS) ran from the slices' result
+  ports into those gates' enables, whose clock pins sit about 120 ps ahead
+  of the top's registers. The results now reach only the entries' D pins.
+  The outline does not change.
 
 Constraints and budgets
 -----------------------

@@ -83,6 +83,7 @@ module rfp_retire
   logic [WINDOW-1:0][FILTERS-1:0] entry_mask;
   logic [WINDOW-1:0][FILTERS-1:0] entry_hit;
   logic [WINDOW-1:0]              entry_clear;
+  logic [WINDOW-1:0]              entry_valid;
 
   for (genvar e = 0; e < WINDOW; e++) begin : g_entry
     logic               entry_clk;
@@ -91,9 +92,13 @@ module rfp_retire
     logic [FILTERS-1:0] hit;
     logic [FILTERS-1:0] pending_next;
 
+    // The gate opens on registered state: while the entry is allocated and a result is still
+    // pending, or at its allocation. The result lanes from the slices then reach only the D
+    // pins, which are clocked after the gate, and a cycle with no result for the entry holds
+    // them (pending & ~0, hit | 0). A result is only ever returned for a pending filter.
     rfp_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (alloc_here[e] || |result_seen[e]),
+      .enable      (alloc_here[e] || (entry_valid[e] && |pending)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -118,7 +123,6 @@ module rfp_retire
 
   // head row
   logic                  skid_free;
-  logic [WINDOW-1:0]     entry_valid;
   logic [WINDOW-1:0]     entry_done;
   logic [WINDOW-1:0]     head_select;
   logic [TAG_BITS-1:0]   head;
