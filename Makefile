@@ -99,12 +99,12 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_r
 %-eco: %-route
 	$(STAMP) --stamp build/$*/eco.stamp --log build/$*/eco.log \
 	  --inputs build/$*/route.odb build/$*/route_drc.rpt $(SDC_$*) $(BACK_COMMON) flow/settings/$*_eco.tcl flow/global_route.tcl flow/eco.tcl \
-	  --outputs build/$*/eco.odb build/$*/eco_drc.rpt \
+	  --outputs build/$*/eco.odb build/$*/eco_drc.rpt build/$*/eco_vt_swaps.txt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=eco $(OPENROAD) flow/eco.tcl
 
 %-final: %-eco
 	$(STAMP) --stamp build/$*/final.stamp --log build/$*/final.log \
-	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(SDC_$*) $(BACK_COMMON) flow/final.tcl \
+	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt build/$*/eco_vt_swaps.txt $(SDC_$*) $(BACK_COMMON) flow/final.tcl \
 	  --outputs build/$*/final.odb build/$*/final.def build/$*/final.v build/$*/final.spef build/$*/final_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=final $(OPENROAD) flow/final.tcl
 

@@ -260,6 +260,46 @@ if {[llength $slice_pins] > 0} {
       -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0 + 1.5}]]
   }
 
+  # Repeaters on the branch
+  # The lower slices' pins lie about 220 um of wire from the branch root,
+  # down the channel between the slice columns, and without a repeater the
+  # last pin buffer had 410.9 ps of slew at SS (run 40). Each row of slices
+  # further than the reach from the root gets one repeater in the channel
+  # beside its pins, which drives that row's pin buffers, and the channel
+  # between it and the root gets one at most every reach.
+  set west_edge {}
+  set east_edge {}
+  foreach iterm $slice_pins {
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMin] == [[$block getDieArea] xMin]} { lappend west_edge [$box xMax] } else { lappend east_edge [$box xMin] }
+  }
+  if {[llength $west_edge] == 0 || [llength $east_edge] == 0} { error "slice branch: no channel between the slice columns" }
+  set channel_x [expr {([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2000.0}]
+  set rows [dict create]
+  foreach iterm $slice_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    dict lappend rows $pin_y [get_pins "[[inserted slice_clock_[[$iterm getInst] getName]] getName]/A"]
+  }
+  set repeaters 0
+  foreach pin_y [lsort -integer -decreasing [dict keys $rows]] {
+    set row_y [expr {$pin_y / 1000.0 + $slice_branch_row_offset}]
+    set span [expr {$root_y / 1000.0 - $row_y}]
+    if {$span <= $slice_branch_reach} continue
+    set name slice_clock_row_[incr repeaters]
+    insert_buffer -buffer_cell $slice_clock_buffer -load_pins [dict get $rows $pin_y] -buffer_name $name \
+      -net_name ${name}_net -location [list $channel_x $row_y]
+    set head [inserted $name]
+    set steps [expr {int(ceil($span / $slice_branch_reach)) - 1}]
+    for {set step $steps} {$step >= 1} {incr step -1} {
+      set y [expr {$row_y + $span * $step / ($steps + 1)}]
+      set name slice_clock_channel_[incr repeaters]
+      insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins "[$head getName]/A"] -buffer_name $name \
+        -net_name ${name}_net -location [list $channel_x $y]
+      set head [inserted $name]
+    }
+    puts [format "slice branch: row at %.1f um, %d repeaters over %.1f um of channel" $row_y [expr {$steps + 1}] $span]
+  }
+
   # branch balance
   set insertion_file [file dirname [lindex $block_lefs 0]]/rfp_slice_clock_SS.txt
   if {![regexp {clock_insertion_mean_ps ([0-9.]+)} [exec cat $insertion_file] -> slice_insertion]} {

@@ -1,106 +1,201 @@
-# Timing ECO on the routed design: repair on extracted parasitics, then reroute what changed
+# Timing ECO on the routed design: repair on extracted parasitics, then reroute,
+# in rounds until nothing is below the triggers or the rounds run out
 
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/settings/${level}_route.tcl
 source flow/settings/${level}_eco.tcl
+source flow/global_route.tcl
 read_timing_views
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_input.spef
-foreach corner {SS FF} { read_spef -corner $corner $out/eco_input.spef }
 
+if {![info exists eco_setup_trigger]} { set eco_setup_trigger 0 }
+if {![info exists eco_hold_trigger]} { set eco_hold_trigger 0 }
+if {![info exists eco_rounds]} { set eco_rounds 1 }
+if {![info exists eco_enabled]} { set eco_enabled 1 }
+
+# Unsorted, the paths come one per group, so the first is not the worst.
 proc worst {delay corner} {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner]
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
   if {[llength $paths] == 0} { return 0.0 }
   return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
-set before [list [worst max SS] [worst min FF] [worst min SS]]
-puts [format "eco: before, setup SS %.1f ps, hold FF %.1f ps, hold SS %.1f ps" {*}$before]
 
-# The final stage's Vt swap mends small setup misses without rerouting, so
-# a miss starts a reroute only below its trigger.
-if {![info exists eco_setup_trigger]} { set eco_setup_trigger 0 }
-if {![info exists eco_hold_trigger]} { set eco_hold_trigger 0 }
-set needed [expr {[lindex $before 0] < $eco_setup_trigger}]
-foreach slack [lrange $before 1 end] {
-  if {$slack < $eco_hold_trigger} { set needed 1 }
-}
-if {[info exists eco_enabled] && !$eco_enabled} { set needed 0 }
-if {!$needed} {
-  puts "eco: nothing below the triggers, the routed database goes on unchanged"
-  file copy -force $out/route_drc.rpt $out/eco_drc.rpt
-  write_db $out/eco.odb
-  exit
-}
-
-# cells as they stand
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
-}
-
-# repair
-# The global router is set up first, since a resized cell marks its nets
-# for it, and it gives the new guides for the reroute below. Rebuffering
-# would read global routes that this routed database no longer matches
-# (RSZ-0074), so setup is mended by sizing, pin swaps and Vt alone.
-source flow/global_route.tcl
-route_globally $out/eco_congestion.rpt
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,vt_swap"
-if {[worst min FF] < 0 || [worst min SS] < 0} {
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
-
-# The unchanged cells are locked around legalization, so that only the
-# resized ones can move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Extracts the wires as they stand and says whether a repair is needed.
+# Extraction drops the router's patches from the wires in memory, so the
+# database is always written before it, never after.
+proc measure {label} {
+  global out eco_setup_trigger eco_hold_trigger eco_slew_margin platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco_$label.spef
+  foreach corner {SS FF} { read_spef -corner $corner $out/eco_$label.spef }
+  set slacks [list [worst max SS] [worst min FF] [worst min SS]]
+  set ::slew_misses [sta::max_slew_violation_count]
+  puts [format "eco: %s, setup SS %.1f ps, hold FF %.1f ps, hold SS %.1f ps, %d slew misses" \
+    $label {*}$slacks $::slew_misses]
+  set needed [expr {[lindex $slacks 0] < $eco_setup_trigger}]
+  foreach slack [lrange $slacks 1 end] {
+    if {$slack < $eco_hold_trigger} { set needed 1 }
   }
+  if {[info exists eco_slew_margin] && $::slew_misses > 0} { set needed 1 }
+  return $needed
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] \
-      || [dict get $locations $name] ne [$inst getLocation]} { incr changed }
-}
-puts "eco: $changed cells new, resized or moved"
 
-check_placement -verbose
-global_connect
-check_macros $macro_boundary
-check_supplies
+# one round of repair and a whole reroute
+proc repair_and_reroute {round} {
+  global out block eco_setup_margin eco_hold_margin eco_slew_margin router_passes macro_boundary
 
-# reroute
-# Routed again from the changed cells alone, the detailed router met more
-# than a million violations on the nets it kept, so every signal and clock
-# wire is taken off and the whole design is routed again on the new guides.
-global_route -end_incremental -congestion_report_file $out/eco_congestion_repair.rpt
-release_grid_ceiling
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  # cells as they stand
+  set masters [dict create]
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+
+  # The global router is set up first, since a resized cell marks its nets
+  # for it, and it gives the new guides for the reroute below. Rebuffering
+  # would read global routes that this routed database no longer matches
+  # (RSZ-0074), so setup is mended by sizing, pin swaps and Vt alone.
+  route_globally $out/eco_congestion.rpt
+  global_route -start_incremental
+  # Slew misses on the extracted wires are mended by sizing and buffering
+  # before setup, where the settings give a margin.
+  if {[info exists eco_slew_margin] && $::slew_misses > 0} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    puts "eco: round $round, [sta::max_slew_violation_count] slew misses after repair_design"
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,vt_swap"
+  if {[worst min FF] < 0 || [worst min SS] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
+  # The unchanged cells are locked around legalization, so that only the
+  # resized ones can move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] \
+        || [dict get $locations $name] ne [$inst getLocation]} { incr changed }
+  }
+  puts "eco: round $round, $changed cells new, resized or moved"
+
+  check_placement -verbose
+  global_connect
+  check_macros $macro_boundary
+  check_supplies
+
+  # Routed again from the changed cells alone, the detailed router met more
+  # than a million violations on the nets it kept, so every signal and clock
+  # wire is taken off and the whole design is routed again on the new guides.
+  global_route -end_incremental -congestion_report_file $out/eco_congestion_repair.rpt
+  release_grid_ceiling
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $router_passes -verbose 1
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
+  puts "eco: round $round, detailed route, $markers markers left"
+  write_db $out/eco.odb
 }
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $router_passes -verbose 1
-set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
-puts "eco: detailed route, $markers markers left"
-write_db $out/eco.odb
+
+# The routed database goes on unchanged, copied, when nothing is below the triggers.
+file copy -force $out/route_drc.rpt $out/eco_drc.rpt
+file copy -force $out/route.odb $out/eco.odb
+set needed [measure before]
+if {!$eco_enabled} {
+  puts "eco: held back by the settings"
+  set needed 0
+}
+# A whole reroute moves slack by tens of ps on long nets, so a round can
+# leave new misses; each round repairs on the wires of the last.
+for {set round 1} {$needed && $round <= $eco_rounds} {incr round} {
+  repair_and_reroute $round
+  set needed [measure round$round]
+}
+if {$needed} { puts "eco: misses left after $eco_rounds rounds" }
+
+# Vt swaps for the final stage
+# A cell and its SLVT twin share one layout, so the last setup misses are
+# mended by a swap that moves and reroutes nothing. They are chosen here, on
+# the wires just extracted, and the final stage makes them on the database
+# as written above, whose wires still have their patches. The resizer's own
+# Vt move took cells onto other footprints (run 31), so the swap is done by
+# name, and never on the clock tree, whose skew the hold checks rest on.
+set swap_file [open $out/eco_vt_swaps.txt w]
+if {[info exists eco_vt_margin]} {
+  # A swapped cell marks its nets for the global router, which must be set up first.
+  route_globally $out/eco_vt_congestion.rpt
+  global_route -start_incremental
+  proc swap_to_slvt {cell} {
+    set inst [sta::sta_to_db_inst $cell]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+    }
+    if {![regsub {_ASAP7_75t_L$} [get_property $cell ref_name] {_ASAP7_75t_SL} faster]} { return 0 }
+    set library [get_lib_cells -quiet */$faster]
+    if {[llength $library] == 0} { return 0 }
+    set ::vt_original([get_full_name $cell]) [get_lib_cells -of_objects $cell]
+    set ::vt_inst([get_full_name $cell]) $inst
+    replace_cell $cell [lindex $library 0]
+    return 1
+  }
+  set swapped 0
+  for {set round 0} {$round < 40} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max [expr {$eco_vt_margin * 1e-12}]]
+    if {[llength $ends] == 0} break
+    set before $swapped
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 1} { incr swapped [swap_to_slvt $cell] }
+      }
+    }
+    if {$swapped == $before} break
+  }
+  # swaps that cost hold are taken back
+  set restored 0
+  for {set round 0} {$round < 20} {incr round} {
+    set before $restored
+    foreach scene {FF SS} {
+      foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$end path] pins] {
+          set cell [get_cells -quiet -of_objects $pin]
+          if {[llength $cell] != 1 || ![info exists ::vt_original([get_full_name $cell])]} continue
+          replace_cell $cell $::vt_original([get_full_name $cell])
+          unset ::vt_original([get_full_name $cell])
+          incr restored
+        }
+      }
+    }
+    if {$restored == $before} break
+  }
+  foreach name [lsort [array names ::vt_original]] {
+    set inst $::vt_inst($name)
+    puts $swap_file "[$inst getName] [[$inst getMaster] getName]"
+  }
+  puts [format "eco: vt swap, %d cells to SLVT (%d taken back for hold), setup SS %.1f ps, hold FF %.1f ps" \
+    [array size ::vt_original] $restored [worst max SS] [worst min FF]]
+}
+close $swap_file

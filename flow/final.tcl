@@ -6,6 +6,25 @@ source flow/clock_report.tcl
 source flow/settings/${level}_route.tcl
 read_timing_views
 read_db $out/eco.odb
+set block [ord::get_db_block]
+
+# The Vt swaps that the ECO stage chose on extracted wires, made by name. A
+# cell and its SLVT twin share one footprint, so every wire stands. This
+# comes before any extraction, which would drop the router's patches.
+set swaps 0
+foreach line [split [exec cat $out/eco_vt_swaps.txt] \n] {
+  if {[string trim $line] eq ""} continue
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} { error "vt swap: no $name or no $master_name" }
+  if {[[$inst getMaster] getWidth] != [$master getWidth] || [[$inst getMaster] getHeight] != [$master getHeight]} {
+    error "vt swap: $master_name is not the footprint of [[$inst getMaster] getName]"
+  }
+  $inst swapMaster $master
+  incr swaps
+}
+puts "vt swap: $swaps cells swapped"
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -14,15 +14,15 @@ rfp,synth_cells,39908
 rfp,timed_endpoints,41894
 rfp,wire_length_um,606115
 rfp_slice,bench_rows_per_kcycle,966.9
-rfp_slice,cell_area_um2,3770.07
+rfp_slice,cell_area_um2,3784.28
 rfp_slice,core_area_um2,16370.4
 rfp_slice,die_area_um2,16651.8
 rfp_slice,excepted_endpoints,0
 rfp_slice,exceptions,2
-rfp_slice,hold_slack_ns,0.001368
+rfp_slice,hold_slack_ns,0.001894
 rfp_slice,period_ns,0.888
-rfp_slice,power_mw,55.5315
-rfp_slice,setup_slack_ns,-0.000368
+rfp_slice,power_mw,55.6155
+rfp_slice,setup_slack_ns,0.003937
 rfp_slice,synth_cells,27958
 rfp_slice,timed_endpoints,13281
-rfp_slice,wire_length_um,254961
+rfp_slice,wire_length_um,255208

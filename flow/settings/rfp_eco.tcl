@@ -1,7 +1,7 @@
 # rfp, timing ECO on the routed database
 
-set eco_setup_margin 5
+set eco_setup_margin 10
 set eco_hold_margin 5
-# A reroute of the whole top costs as much as its detailed route. This pass
-# reports the top's misses and leaves them to the next.
-set eco_enabled 0
+# Run 40 left 58 pins over the 320 ps slew limit at SS on the routed top,
+# most of them on long wires that the global route's estimate had shorter.
+set eco_slew_margin 10

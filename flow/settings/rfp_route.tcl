@@ -8,9 +8,20 @@ set hold_margin 10
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set branch_delay_buffer BUFx4_ASAP7_75t_L
 set branch_tolerance 10.0
+# slice branch repeaters, at most this far apart, and the height above the
+# lower slices' pins of the one in their channel
+set slice_branch_reach 80.0
+set slice_branch_row_offset 5.0
 
 # routing
 set bottom_routing_layer M2
+# The tree is built on M5 estimates. Routed on M2 to M7, the top's tree
+# parted from the slice branch by about 40 ps and a window leaf took 141.7 ps
+# of wire at FF, which made the unit's skew 138.4 ps and the window's hold
+# miss (run 40). Kept to M5 to M7, global route ran past 28 extra passes
+# on overflow (run 43), since M6 is the band's only horizontal layer there;
+# M4 has the pitch and resistance of M5 and gives the tree a second one.
+set clock_routing_layers M4-M7
 set layer_adjustment 0.25
 # Over the sideband SRAMs, whose obstructions reach M4, M6 is the only
 # horizontal layer, and the east end of the band overflowed there.
