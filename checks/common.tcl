@@ -178,7 +178,8 @@ proc require_annotation {} {
     } else {
       check_error "parasitic annotation names '$name', which is not in the design"
     }
-    if {$net eq ""} continue
+    # an unconnected pin gives no net, or the name NULL
+    if {$net eq "" || $net eq "NULL"} continue
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {$loads > 0} {

@@ -18,14 +18,16 @@ set bottom_routing_layer M2
 # The tree is built on M5 estimates. Routed on M2 to M7, the top's tree
 # parted from the slice branch by about 40 ps and a window leaf took 141.7 ps
 # of wire at FF, which made the unit's skew 138.4 ps and the window's hold
-# miss (run 40). Kept to M5 to M7, global route ran past 28 extra passes
-# on overflow (run 43), since M6 is the band's only horizontal layer there;
-# M4 has the pitch and resistance of M5 and gives the tree a second one.
+# miss (run 40). M4 has the pitch and resistance of M5, so the tree is kept
+# to M4 to M7. So kept, the clock nets leave M2 to the signals, and global
+# route ended 50 extra passes with 732 horizontal overflow (M2 114, M4 243,
+# M6 343) at the window's east end (run 45). With M4 derated by 0.1, 94 were
+# left (M6 69), all along the west edge of the western sideband SRAM, where
+# its pins sit on M4 and the nets to the eastern one cross it (run 46), so
+# M6 is not derated at all.
 set clock_routing_layers M4-M7
 set layer_adjustment 0.25
-# Over the sideband SRAMs, whose obstructions reach M4, M6 is the only
-# horizontal layer, and the east end of the band overflowed there.
-set layer_adjustments {M6 0.1}
+set layer_adjustments {M6 0.0 M4 0.1}
 # The slices' M5 pins lie 6 nm under a gcell row edge. The row is moved
 # 0.27 um past the lower slices' edge, which puts the upper slices' pins
 # 24 nm inside theirs, so a new gcell size or slice height needs both checked.
