@@ -19,6 +19,7 @@ The records below explain the runs that changed the plan or the flow:
 * Top global route: overflow over slices 0 and 1 (``top_global_route.rst``)
 * Sign-off timing of the routed slice (``slice_signoff_timing.rst``)
 * Second pass: balanced trees, the routed ECO and the top's global route (``second_pass.rst``)
+* Third pass: patches kept, the slice signed off, the window's gates (``third_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +445,86 @@ The records below explain the runs that changed the plan or the flow:
      - 0
      - 30,588
      - 3,770.1
+   * - 42
+     - rfp_slice
+     - cts and grt again (same databases), eco (25 ps margin, slew repair), final, gds, views
+     - -26.7
+     - -2,116.2
+     - 0.0
+     - 0
+     - 0
+     - 30,599
+     - 3,784.3
+   * - 43
+     - rfp
+     - synth (window gates on registered state) to cts; grt with the clock on M5 to M7 stopped in its 38th extra pass
+     - -3.4
+     - -4.6
+     - 0.0
+     - not cleared
+     - -
+     - not read
+     - not read
+   * - 44
+     - rfp_slice
+     - eco again (Vt swaps chosen), final with 456 swaps, gds, views
+     - -19.2
+     - -710.2
+     - 0.0
+     - 0
+     - 0
+     - 30,599
+     - 3,784.3
+   * - 45
+     - rfp
+     - floorplan to cts on run 44's views; grt, clock on M4 to M7
+     - 0.0
+     - 0.0
+     - 0.0
+     - 732 after 50 passes
+     - -
+     - 47,104
+     - 6,149.7
+   * - 46
+     - rfp
+     - grt, M4 derated by 0.1
+     - -
+     - -
+     - -
+     - 94 after 50 passes
+     - -
+     - -
+     - -
+   * - 47
+     - rfp
+     - grt, clock on M2 to M7 as in run 40 (second build folder)
+     - -
+     - -
+     - -
+     - 692 after 50 passes
+     - -
+     - -
+     - -
+   * - 48
+     - rfp
+     - grt with M6 not derated, route, eco (measured only), final, gds by hand
+     - -119.3
+     - -17,765.1
+     - -3.6
+     - 0
+     - 27
+     - 48,322
+     - 6,244.4
+   * - 49
+     - rfp
+     - grt with every other layer at 0.2 (second build folder), stopped in detailed routing
+     - -53.8
+     - -789.9
+     - -2.1
+     - 0
+     - -
+     - 48,012
+     - 6,223.1
 
 Notes on the runs
 -----------------
@@ -506,3 +587,8 @@ and run 41 rebuilt the final database from run 30's routed one. Runs 33 to 35 ra
 threads, on views of run 26's clock tree, and changed only what went into the
 flow. Runs 36 to 38 ran from make with the slice stages marked as made
 (``make -o``), so that edits of shared scripts did not rerun the slice.
+
+Runs 42 to 49 are explained in ``third_pass.rst``.
+The slice's setup WNS and TNS in runs 42 and 44 are the flow's, on its own
+extraction, which reads the input paths about 23 ps slower than the sign-off
+command's (-3.6 and +3.9 ps there).

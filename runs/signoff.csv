@@ -1,18 +1,18 @@
 name,figure,value
 rfp,bench_rows_per_kcycle,966.9
-rfp,cell_area_um2,6386.99
+rfp,cell_area_um2,6244.4
 rfp,core_area_um2,84431.3
 rfp,die_area_um2,84431.3
 rfp,excepted_endpoints,1330
 rfp,exceptions,15
-rfp,hold_slack_ns,-0.020594
+rfp,hold_slack_ns,-0.003587
 rfp,max_delays_ns,0.888
 rfp,period_ns,0.888
-rfp,power_mw,260.985
-rfp,setup_slack_ns,-0.136894
-rfp,synth_cells,39908
+rfp,power_mw,261.443
+rfp,setup_slack_ns,-0.119288
+rfp,synth_cells,39626
 rfp,timed_endpoints,41894
-rfp,wire_length_um,606115
+rfp,wire_length_um,633191
 rfp_slice,bench_rows_per_kcycle,966.9
 rfp_slice,cell_area_um2,3784.28
 rfp_slice,core_area_um2,16370.4
