@@ -78,7 +78,7 @@ because those views are typical only.
 * Top routing: the router left 27 markers (8 shorts, 8 metal spacing, the
   rest end-of-line and cut spacing) at the window's east end and beside the
   western sideband SRAM, where global route needed 50 extra passes. The
-  band is fuller than in run 40 whatever the clock's layers (run 47).
+  band is fuller than in run 38 whatever the clock's layers (run 47).
 * The unit's skew is 145.2 ps at SS against 100 ps: routing the top's clock
   on M4 to M7 did not bring the top's tree nearer the slice branch.
 
