@@ -333,9 +333,12 @@ Clock gates (``rfp_clock_gate``, test enable on ``scan_en``) gate the bank
 queue entries, the window entries and the descriptor registers. Every gate's
 enable comes from registered state of its own block: a queue entry's gate
 opens while the entry is empty or the head pops, and a window entry's while
-it is allocated with a filter pending, or at its allocation. The lanes that
-arrive from another block (requests in a slice, results at the top) go only
-to the D pins, which the gate's clock reaches later than the gate itself.
+it is allocated with a filter pending, or while it is the next entry to be
+allocated. A one-hot allocation pointer beside the entries turns with each
+allocation, as the row port's tag counts, and leaves reset at entry 0 like
+the tag. The lanes that arrive from another block (requests in a slice,
+results and the row port's tag at the top) go only to the D pins, which the
+gate's clock reaches later than the gate itself.
 
 Sizes
 -----
@@ -461,6 +464,14 @@ Changes after the freeze:
   ports into those gates' enables, whose clock pins sit about 120 ps ahead
   of the top's registers. The results now reach only the entries' D pins.
   The outline does not change.
+* The window's entry gates open on a one-hot allocation pointer, a register
+  beside the entries that follows the row port's tag, in place of the
+  decode of that tag with the port's valid. Reason: the top's routed timing
+  of run 48, in which the worst setup class (-119.3 ps at SS, 447 endpoints)
+  ran from the row port's tag register through that decode into the gates'
+  enables, with 265 ps on one gate behind a long wire. The tag now reaches
+  only the entries' D pins; a gate that opens with no allocation and no
+  result holds its entry. The outline does not change.
 
 Constraints and budgets
 -----------------------

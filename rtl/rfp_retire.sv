@@ -52,6 +52,20 @@ module rfp_retire
     end
   end
 
+  // The allocation pointer is one-hot at the entry of the next tag: it turns with each
+  // allocation as the row port's tag counts, and both leave reset at entry 0. The entry
+  // gates open on it, so their enables come from registers beside them and not from the
+  // decode of the row port's tag, which reaches only the D pins.
+  logic [WINDOW-1:0] alloc_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_next <= WINDOW'(1);
+    end else if (alloc_valid) begin
+      alloc_next <= {alloc_next[WINDOW-2:0], alloc_next[WINDOW-1]};
+    end
+  end
+
   // result decode from the two halves of each tag
   logic [WINDOW-1:0][FILTERS-1:0] result_seen;
   logic [WINDOW-1:0][FILTERS-1:0] result_hit;
@@ -93,12 +107,13 @@ module rfp_retire
     logic [FILTERS-1:0] pending_next;
 
     // The gate opens on registered state: while the entry is allocated and a result is still
-    // pending, or at its allocation. The result lanes from the slices then reach only the D
-    // pins, which are clocked after the gate, and a cycle with no result for the entry holds
-    // them (pending & ~0, hit | 0). A result is only ever returned for a pending filter.
+    // pending, or while the entry is the next to be allocated. The result lanes from the
+    // slices and the row port's tag then reach only the D pins, which are clocked after the
+    // gate, and a cycle with neither an allocation nor a result for the entry holds them
+    // (pending & ~0, hit | 0). A result is only ever returned for a pending filter.
     rfp_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (alloc_here[e] || (entry_valid[e] && |pending)),
+      .enable      (alloc_next[e] || (entry_valid[e] && |pending)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
