@@ -440,9 +440,17 @@ routed on M5 and M6 only, as it was estimated.
 
 At the top the slices' clock pins stay off the built tree. The ``clk`` port
 drives two roots, one for the top's own tree and one for a slice branch with
-a buffer at each slice clock pin. The earlier of the two is then delayed, one
-buffer at a time, until the top's registers meet the slices' mean register
-arrival, which the slice's timing views record.
+a buffer at each slice clock pin, with repeaters down the channel to the
+lower slices. The slice pins are first brought within 10 ps of the latest
+of them by delay buffers ahead of the earlier pin buffers. The earlier of
+the two roots is then delayed, one buffer at a time, until the top's
+registers meet the slices' mean register arrival, which the slice's timing
+views record, or lie within half a buffer's delay of it. A register that
+the tree builder left more than 30 um from its leaf's driver moves to the
+nearest register leaf, the leaves behind the window's entry gates are split
+into groups no wider than 50 um, each with a buffer, and each sideband SRAM
+clock pin gets a buffer of its own fed from above a register leaf, as in
+the slice.
 
 RTL freeze
 ----------

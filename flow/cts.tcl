@@ -118,6 +118,104 @@ foreach inst [$block getInsts] {
   lappend leaves [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# stray leaf sinks
+# The tree builder left a few registers on leaves up to 110 um away, beside
+# clusters of their own, and those leaves reached 151.8 ps of slew at SS and
+# the unit's latest clock pin (run 48). Where the settings give a reach, a
+# register further than that from its leaf's driver moves to the nearest
+# register leaf.
+proc leaf_distance {leaf x y} {
+  lassign $leaf inst leaf_x leaf_y
+  return [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+}
+if {[info exists leaf_reach]} {
+  set reach [expr {round($leaf_reach * 1000)}]
+  set moved 0
+  foreach leaf $leaves {
+    set net [[[lindex $leaf 0] findITerm Y] getNet]
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getIoType] ne "INPUT" || [[$sink getMTerm] getName] ne "CLK"} continue
+      lassign [$sink getAvgXY] found x y
+      if {[leaf_distance $leaf $x $y] <= $reach} continue
+      set best ""
+      set best_distance 1e30
+      foreach other $leaves {
+        set distance [leaf_distance $other $x $y]
+        if {$distance < $best_distance} { set best $other; set best_distance $distance }
+      }
+      if {[lindex $best 0] eq [lindex $leaf 0]} continue
+      $sink disconnect
+      $sink connect [[[lindex $best 0] findITerm Y] getNet]
+      incr moved
+      puts [format "leaf reach: %s from %s (%.1f um) to %s (%.1f um)" [[$sink getInst] getName] \
+        [[lindex $leaf 0] getName] [expr {[leaf_distance $leaf $x $y] / 1000.0}] \
+        [[lindex $best 0] getName] [expr {$best_distance / 1000.0}]]
+    }
+  }
+  puts "leaf reach: $moved registers moved to a nearer leaf"
+}
+
+# long gated leaves
+# Behind the retire window's gates, the tree builder drove an entry's 11 to
+# 14 registers over up to 124 um of net, with 103.4 ps of slew at SS (run
+# 48). Where the settings give a span, the registers of a leaf behind a gate
+# whose net spans more are split into groups no wider than the span, each
+# with a buffer of its own, so that every register of the leaf is one
+# buffer later alike.
+proc span_of {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc split_points {points limit} {
+  lassign [span_of $points] width height
+  if {$width + $height <= $limit || [llength $points] < 2} { return [list $points] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_points [lrange $sorted $half end] $limit]]
+}
+if {[info exists gated_leaf_span]} {
+  set limit [expr {round($gated_leaf_span * 1000)}]
+  set split 0
+  set groups 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set points {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst]; continue }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        incr others
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list "[[$iterm getInst] getName]/CLK" $x $y]
+    }
+    if {$driver eq "" || $others > 0 || [llength $points] < 2} continue
+    if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
+    if {[regexp {^BUF} [[$driver getMaster] getName]] && [ungated_leaf $driver]} continue
+    lassign [span_of $points] width height
+    if {$width + $height <= $limit} continue
+    incr split
+    foreach group [split_points $points $limit] {
+      set x 0.0
+      set y 0.0
+      foreach point $group { set x [expr {$x + [lindex $point 1]}]; set y [expr {$y + [lindex $point 2]}] }
+      set name gated_leaf_[incr groups]
+      insert_buffer -buffer_cell $gated_leaf_buffer -load_pins [get_pins [lmap point $group {lindex $point 0}]] \
+        -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$x / [llength $group] / 1000.0}] [expr {$y / [llength $group] / 1000.0}]]
+    }
+    puts [format "gated leaf: %s, %d registers over %.1f um, split in %d" [$net getName] [llength $points] \
+      [expr {($width + $height) / 1000.0}] [llength [split_points $points $limit]]]
+  }
+  puts "gated leaf: $split nets split, $groups buffers"
+}
+
 # SRAM clock pins
 # A bank's clock pin carries about 25 fF, as much as 40 flops, and stands
 # up to 30 um from the nearest leaf, so on a leaf it slowed that leaf's
@@ -300,6 +398,38 @@ if {[llength $slice_pins] > 0} {
     puts [format "slice branch: row at %.1f um, %d repeaters over %.1f um of channel" $row_y [expr {$steps + 1}] $span]
   }
 
+  # slice pins against each other
+  # Balanced on their mean alone, the upper slices' pins came out at 127.7
+  # and 155.6 ps at SS and the lower ones at 206.5 and 203.9 ps, past the
+  # repeaters (run 48), which put 79 ps of the unit's skew between slices.
+  # Where the settings give a tolerance, each pin buffer more than that
+  # ahead of the latest pin gets delay buffers ahead of it.
+  if {[info exists slice_pin_tolerance]} {
+    set_propagated_clock [all_clocks]
+    set pin_delays 0
+    for {set round 0} {$round < 8} {incr round} {
+      estimate_parasitics -placement
+      set arrivals {}
+      foreach iterm $slice_pins {
+        lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/clk"] arrival_max_rise]
+      }
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      puts "slice pins: [join [lmap value $arrivals {format %.1f $value}] { }] ps"
+      set inserted 0
+      foreach iterm $slice_pins arrival $arrivals {
+        if {$latest - $arrival <= $slice_pin_tolerance} continue
+        set head [inserted slice_clock_[[$iterm getInst] getName]]
+        lassign [$head getLocation] x y
+        set name slice_pin_delay_[incr pin_delays]
+        insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins "[$head getName]/A"] \
+          -buffer_name $name -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 1.0}]]
+        incr inserted
+      }
+      if {$inserted == 0} break
+    }
+    puts "slice pins: $pin_delays delay buffers"
+  }
+
   # branch balance
   set insertion_file [file dirname [lindex $block_lefs 0]]/rfp_slice_clock_SS.txt
   if {![regexp {clock_insertion_mean_ps ([0-9.]+)} [exec cat $insertion_file] -> slice_insertion]} {
@@ -320,6 +450,10 @@ if {[llength $slice_pins] > 0} {
     set gap [expr {abs($top_mean - $slice_mean)}]
     if {$round > 0} { set step_delay [expr {abs($gap - $last_gap) / $added}] }
     if {$gap < $branch_tolerance} break
+    # A gap under half a buffer's delay is left: one more buffer would only
+    # move the lead to the other side (on run 48's placement, 10.2 ps after
+    # 15.3 ps, and then 48 ps more on both sides).
+    if {$round > 0 && $gap < $step_delay / 2} break
     set early [expr {$top_mean < $slice_mean ? "top" : "slice"}]
     set added [expr {$step_delay > 0 ? max(1, int($gap / $step_delay)) : 1}]
     for {set buffer 0} {$buffer < $added} {incr buffer} {

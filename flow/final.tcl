@@ -51,9 +51,11 @@ foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
 report_clock_arrivals $out/final_clock.rpt
 source flow/report_timing.tcl
 
-# Router markers stop the stage once the database and reports are written.
+# Router markers are counted in the timing report and the stage goes on, so
+# that the GDS is written and the sign-off command's routing, DRC and LVS
+# checks judge them; make signoff fails on those checks.
 set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
 set report [open $out/final_timing.rpt a]
 puts $report "router markers $markers"
 close $report
-if {$markers > 0} { error "detailed route left $markers markers, see $out/eco_drc.rpt" }
+if {$markers > 0} { puts "WARNING: detailed route left $markers markers, see $out/eco_drc.rpt" }

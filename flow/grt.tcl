@@ -17,7 +17,8 @@ route_globally $out/grt_congestion.rpt
 # repair
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if {![info exists grt_slew_margin]} { set grt_slew_margin 10 }
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
 if {$grt_setup_repair} {
   if {![info exists grt_setup_args]} { set grt_setup_args {} }
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" {*}$grt_setup_args

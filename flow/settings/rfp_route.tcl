@@ -8,6 +8,14 @@ set hold_margin 10
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set branch_delay_buffer BUFx4_ASAP7_75t_L
 set branch_tolerance 10.0
+# Run 48: the SRAM clock pins on the nearest leaf (88.7 ps of slew at SS),
+# registers left on leaves up to 110 um away (151.8 ps), window entries'
+# gated leaves over up to 124 um (103.4 ps) and 79 ps between the slice pins.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set leaf_reach 30.0
+set gated_leaf_span 50.0
+set gated_leaf_buffer BUFx4_ASAP7_75t_L
+set slice_pin_tolerance 10.0
 # slice branch repeaters, at most this far apart, and the height above the
 # lower slices' pins of the one in their channel
 set slice_branch_reach 80.0
@@ -35,6 +43,10 @@ set grid_ceiling 1
 set gcell_size 0.57
 set pin_row_reach 0.27
 set grt_setup_repair 1
+# The routed top of run 48 had 106 pins over the 320 ps slew limit at SS,
+# up to 53% over, on nets that the global route's estimate held under it
+# with the 10% margin of the slice.
+set grt_slew_margin 25
 set router_passes 20
 
 # finishing
