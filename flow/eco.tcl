@@ -64,6 +64,80 @@ proc repair_and_reroute {round} {
   # (RSZ-0074), so setup is mended by sizing, pin swaps and Vt alone.
   route_globally $out/eco_congestion.rpt
   global_route -start_incremental
+  # The slice branch against the top's tree, on the extracted wires
+  # Balanced on placement estimates, the routed slice pins came out at
+  # 240.7, 261.8, 193.8 and 191.7 ps at SS (run 52): the channel to the lower
+  # slices was faster and the delay buffers of the upper ones slower than
+  # estimated. Where the settings give a tolerance, each slice pin is moved
+  # toward the top's mean register arrival less the slice's own mean
+  # insertion: a pin late by more than the tolerance loses the delay buffer
+  # just ahead of its pin buffer, if it has one, and a pin early by more
+  # gets one more. The new or shortened nets are timed without parasitics
+  # until the next extraction.
+  global block_lefs eco_slice_tolerance eco_slice_delay_buffer
+  if {$round == 1 && [info exists eco_slice_tolerance]} {
+    set insertion_file [file dirname [lindex $block_lefs 0]]/rfp_slice_clock_SS.txt
+    if {![regexp {clock_insertion_mean_ps ([0-9.]+)} [exec cat $insertion_file] -> slice_insertion]} {
+      error "no clock_insertion_mean_ps in $insertion_file"
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    set target [expr {$sum / $count - $slice_insertion}]
+    set slices {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "rfp_slice"} { lappend slices [$inst getName] }
+    }
+    set added 0
+    set removed 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set changes 0
+      set line {}
+      foreach slice [lsort $slices] {
+        set arrival [get_property [get_pins $slice/clk] arrival_max_rise]
+        lappend line [format %.1f $arrival]
+        if {abs($target - $arrival) <= $eco_slice_tolerance} continue
+        set head ""
+        foreach candidate [$block getInsts] {
+          if {[string match slice_clock_$slice* [$candidate getName]]} { set head $candidate }
+        }
+        if {$head eq ""} { error "eco: no pin buffer slice_clock_$slice" }
+        set feed [[$head findITerm A] getNet]
+        set ahead ""
+        foreach iterm [$feed getITerms] {
+          if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set ahead [$iterm getInst] }
+        }
+        if {$arrival > $target} {
+          # only a delay buffer of the branch is taken out
+          if {$ahead eq "" || ![regexp {^(slice_pin_delay|eco_slice_delay)} [$ahead getName]]} continue
+          set source [[$ahead findITerm A] getNet]
+          foreach iterm [$feed getITerms] {
+            if {[$iterm getInst] eq $ahead} continue
+            $iterm disconnect
+            $iterm connect $source
+          }
+          puts "eco: [$ahead getName] taken out ahead of [$head getName]"
+          odb::dbInst_destroy $ahead
+          odb::dbNet_destroy $feed
+          incr removed
+        } else {
+          lassign [$head getLocation] x y
+          set name eco_slice_delay_[incr added]
+          insert_buffer -buffer_cell $eco_slice_delay_buffer -load_pins [get_pins "[$head getName]/A"] \
+            -buffer_name $name -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 1.0}]]
+        }
+        incr changes
+      }
+      puts [format "eco: slice pins %s ps against %.1f ps" [join $line { }] $target]
+      if {$changes == 0} break
+    }
+    puts "eco: round $round, slice branch: $added delay buffers added, $removed taken out"
+  }
+
   # Slew misses on the extracted wires are mended by sizing and buffering
   # before setup, where the settings give a margin.
   if {[info exists eco_slew_margin] && $::slew_misses > 0} {

@@ -8,3 +8,7 @@ set eco_slew_margin 10
 # One round reroutes the whole top. A round that routed again only the nets
 # of the cells that it changed did not converge on run 48's database (run 51).
 set eco_rounds 1
+# The slice pins are balanced again against the top's tree on the routed
+# wires (run 52), with one delay buffer as the step.
+set eco_slice_tolerance 12.0
+set eco_slice_delay_buffer BUFx4_ASAP7_75t_L
