@@ -25,6 +25,24 @@ foreach line [split [exec cat $out/eco_vt_swaps.txt] \n] {
   incr swaps
 }
 puts "vt swap: $swaps cells swapped"
+
+# Nets named as an instance
+# The top's clock-tree stage gave its slice-branch buffers and their nets
+# one name each, and insert_buffer numbered both alike, which no netlist can
+# hold: Verilator and Yosys stopped on the top's netlist and the SPEF's pins
+# went unmatched (run 53). Such a net takes a suffix before anything is written.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    error "net $name is named as an instance, and $new_name is taken"
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "names: $renamed nets renamed apart from instances"
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
