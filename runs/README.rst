@@ -20,6 +20,7 @@ The records below explain the runs that changed the plan or the flow:
 * Sign-off timing of the routed slice (``slice_signoff_timing.rst``)
 * Second pass: balanced trees, the routed ECO and the top's global route (``second_pass.rst``)
 * Third pass: patches kept, the slice signed off, the window's gates (``third_pass.rst``)
+* Fourth pass: the allocation pointer, the top's clock and a routed ECO (``fourth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +526,56 @@ The records below explain the runs that changed the plan or the flow:
      - -
      - 48,012
      - 6,223.1
+   * - 50
+     - rfp
+     - cts on run 48's placement with the new leaf, gated-leaf, SRAM-clock and slice-pin steps (scratch folder)
+     - 0.0
+     - 0.0
+     - 0.0
+     - -
+     - -
+     - 47,106
+     - 6,150.6
+   * - 51
+     - rfp
+     - eco routing only the changed nets, on run 48's routed database (scratch folder); stopped, did not converge
+     - -119.3 before
+     - -
+     - -3.6 before
+     - -
+     - 20,184 in the router's first pass
+     - -
+     - -
+   * - 52
+     - rfp
+     - synth to route (allocation pointer RTL, new clock-tree steps, 25% slew margin at grt)
+     - -91.5 extracted (-40.3 at grt)
+     - -6,071.4 (-82.1 at grt)
+     - -4.8 extracted (0.0 at grt)
+     - 0
+     - 4
+     - 48,618
+     - 6,280.2
+   * - 53
+     - rfp
+     - eco (slice pins rebalanced on the extracted wires, one whole reroute), final, gds
+     - -90.7
+     - -597.4
+     - +3.0
+     - 0
+     - 2
+     - 48,718
+     - 6,293.8
+   * - 54
+     - rfp_slice
+     - cts, grt, eco, final and views again on the changed scripts; identical to run 44
+     - +3.9 (sign-off)
+     - -
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 30,599
+     - 3,784.3
 
 Notes on the runs
 -----------------
@@ -588,7 +639,11 @@ threads, on views of run 26's clock tree, and changed only what went into the
 flow. Runs 36 to 38 ran from make with the slice stages marked as made
 (``make -o``), so that edits of shared scripts did not rerun the slice.
 
-Runs 42 to 49 are explained in ``third_pass.rst``.
+Runs 42 to 49 are explained in ``third_pass.rst``, and runs 50 to 54 in ``fourth_pass.rst``.
+Runs 52 and 53 ran each stage of the top with the command that make prints
+for it, under the same stamps, so that the slice's stages, run again on the
+changed scripts through make (run 54), did not hold the top back; ``make
+signoff`` then found every stage up to date.
 The slice's setup WNS and TNS in runs 42 and 44 are the flow's, on its own
 extraction, which reads the input paths about 23 ps slower than the sign-off
 command's (-3.6 and +3.9 ps there).

@@ -14,27 +14,30 @@ SRAMs in all. The chip holds four units, one per HBM3E stack.
 *`rfp_slice` after detailed routing, its routed ECO and its Vt swaps (run 44
 of the run table): the eight banks in two rows of four, the registers of each
 bank's queue coloured in the channel beside its pins, other logic grey, the
-lane, grant and result logic in the north band. The routed top (run 48) is in
-`runs/rfp_final.png`.*
+lane, grant and result logic in the north band. The routed top after its ECO
+(run 53) is in `runs/rfp_final.png`.*
 
 **Status: the slice is signed off; the unit is not.** The RTL is frozen (see
-the plan's RTL freeze section; one change since, with its reason). `make
-signoff` was run on commit c2062e2. Its whole `signoff run` of `rfp_slice`
-ends **SIGNOFF PASS** with 27 checks passed: setup +3.9 ps and hold +1.9 ps,
-electrical, clocks, routing, DRC, LVS, power and IR drop among them. It then
-stopped, as it should, at the top's final stage, because detailed routing of
-the top (run 48) left 27 markers; the top's GDS, its `signoff run` and the
-unit's measurement scripts were run by hand with the commands of `make
-signoff`. The top ends SIGNOFF FAIL with 23 checks passed (equivalence,
-gate-level simulation, crossings, power, IR drop and the levels check among
-them): setup -119.3 ps at SS on 447 endpoints (window clock-gate enables
-from the row port's tag decode), hold -3.6 ps at FF on 3, 106 pins over the
-slew limit, the router's 27 markers (eight shorts in LVS, six markers in the
-rule deck), and its routed ECO held back because a whole reroute of the top
-did not fit the pass. Every miss stands in `signoff/pending` with its
-figure. The figures below come from commit c2062e2 and the runs named in
-`runs/README.rst`; every figure that rests on the SRAM views is an estimate,
-because those views are typical only.
+the plan's RTL freeze section; two changes since, each with its reason).
+`make signoff` was run on commit 836490e and ran to its end by itself: it
+built every level to GDS, ran both `signoff run`s and the project's own
+measurements, and failed where the top fails. Its `signoff run` of
+`rfp_slice` ends **SIGNOFF PASS** with 27 checks passed: setup +3.9 ps and
+hold +1.9 ps, electrical, clocks, routing, DRC, LVS, power and IR drop among
+them. The top's run failed there only on a pending row for DRC that no
+longer matched a miss; with that row removed, the top's `signoff run`, run
+again with the command of `make signoff`, ends **SIGNOFF OPEN** (not signed
+off) with 24 checks passed, DRC, equivalence, gate-level simulation,
+crossings, power and IR drop among them, and five open: setup -90.7 ps at SS on 33
+endpoints (the window's head-row mux into the counters, the window-empty
+register and a request lane into slice 2), 5 pins over the slew limit, 55
+register clock pins over 60 ps of slew behind the window's entry gates, and
+one short where the router left 2 markers; hold is met. The unit's clock
+tree meets its limits (skew 78.4 ps at SS, insertion 477.7 ps); flat timing
+fails on setup (-113.0 ps) and meets hold. Every miss stands in
+`signoff/pending` with its figure. The figures below come from commit
+836490e and the runs named in `runs/README.rst`; every figure that rests on
+the SRAM views is an estimate, because those views are typical only.
 
 ## Targets and measured results
 
@@ -42,45 +45,54 @@ because those views are typical only.
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
 | setup at SS, slice | 0 ps | +3.9 ps in sign-off's timing; -19.2 ps in the flow's, whose extraction reads the input paths about 23 ps slower | run 44 |
-| setup at SS, top | 0 ps | -119.3 ps in sign-off's and the flow's timing (447 endpoints), row-port tag decode into the window's clock-gate enables | run 48 |
-| hold at FF and SS | 0 ps | slice +1.9 ps; top -3.6 ps at FF (3 endpoints), both in sign-off's timing | runs 44, 48 |
+| setup at SS, top | 0 ps | -90.7 ps in sign-off's and the flow's timing (33 endpoints, -597.9 ps in all): the window's head-row mux into the counters, the window-empty register, a request lane into slice 2 | run 53 |
+| hold at FF and SS | 0 ps | slice +1.9 ps, top met, both in sign-off's timing; flat +3.0 ps at FF | runs 44, 53 |
 | slice port skew | 44.4 ps | 25.9 ps at SS (sign-off clocks check) | run 44 |
-| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +67.8 ps, output +64.4 ps at the routed top | run 48 |
-| clock insertion | at most 595 ps | unit 453.1 ps at SS and 283.4 ps at FF, flat; slice alone 270.3 ps | runs 44, 48 |
-| clock skew | at most 100 ps | unit 145.2 ps at SS and 103.0 ps at FF, flat; slice alone 50.3 ps | runs 44, 48 |
-| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top 143.4 ps at TT on 70 pins over 60 ps (sign-off clocks check) | runs 44, 48 |
-| SLVT share | at most 28% per level | slice 10.75%, top 0.20% | runs 44, 48 |
-| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.86% with the slices as macros | runs 44, 48 |
+| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +89.6 ps, output +138.1 ps at the routed top (the flow's final timing) | run 53 |
+| clock insertion | at most 595 ps | unit 477.7 ps at SS and 291.0 ps at FF, flat; slice alone 270.3 ps | runs 44, 53 |
+| clock skew | at most 100 ps | unit 78.4 ps at SS and 66.2 ps at FF, flat; slice alone 50.3 ps | runs 44, 53 |
+| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top 123.9 ps at TT, 55 pins over 60 ps behind the window's entry gates (sign-off clocks check) | runs 44, 53 |
+| SLVT share | at most 28% per level | slice 10.75%, top 0.47% | runs 44, 53 |
+| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.94% with the slices as macros | runs 44, 53 |
 | slice outline | 1.4:1 at 53% | 152.28 x 109.35 um (1.39:1) | run 23 |
 | channels between slices | at most 10 um | 9.72 um and 9.99 um | run 36 |
-| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | runs 44, 48 |
-| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | runs 44, 48 |
-| DRC and LVS | no marker beyond a stock block's | slice both pass; top fails DRC on 6 markers at the router's, LVS fails on 8 shorts where the router left markers | runs 44, 48 |
-| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,322, 170,718 in all | runs 44, 48 |
+| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | runs 44, 53 |
+| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | runs 44, 53 |
+| DRC and LVS | no marker beyond a stock block's | slice both pass; top DRC passes (the deck's judged rules, on the 173 of 864 windows that it ran), LVS fails on 1 short where the router left its 2 markers | runs 44, 53 |
+| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,718, 171,114 in all | runs 44, 53 |
 | throughput | 950 rows per 1,000 cycles (900 at depth 4) | 966.9 at the built depth 4, 999.8 at depth 8 (model 966.1 and 999.9) | bench, throughput script |
 | latency | at most 16 cycles | 10 cycles | bench |
 | bench, coverage, mutants | signoff bars | pass at both levels; coverage 100% of lines and branches, mutants 90% (control 85%) at both | `make ci` |
-| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 261.4 mW for the unit (estimates) | runs 44, 48 |
+| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 261.7 mW for the unit (estimates) | runs 44, 53 |
 | scan | 8 core chains and 1 APB chain | flush passes on both levels' final netlists (9 chains, 5,007 cycles at the top) | scan flush check |
 | four-state reset | no control output unknown | 0 unknown samples | reset check |
 
 ## Open work
 
-* The top's window clock gates now open on registered state for results,
-  but their allocation term still decodes the row port's tag on the enable,
-  and their clock pins sit about 150 ps ahead of the top's registers
-  (270.3 ps against 424.2 ps on the worst path, run 48). The next step is
-  the same move for allocation (a registered allocation, or the gate
-  clocked later), with run 48 as its reason.
-* The top's routed ECO is held back. Run 48 left 106 slew misses (worst
-  488.9 ps), hold -3.6 ps and the setup misses above to it; one round
-  reroutes the whole top, more than 40 minutes of detailed routing.
-* Top routing: the router left 27 markers (8 shorts, 8 metal spacing, the
-  rest end-of-line and cut spacing) at the window's east end and beside the
-  western sideband SRAM, where global route needed 50 extra passes. The
-  band is fuller than in run 38 whatever the clock's layers (run 47).
-* The unit's skew is 145.2 ps at SS against 100 ps: routing the top's clock
-  on M4 to M7 did not bring the top's tree nearer the slice branch.
+* Top setup, -90.7 ps at SS on 33 endpoints (run 53). The worst class runs
+  from the window's head select through the 64-entry head-row hit and mask
+  mux into the counters' add registers, launched from a late leaf (497.5 ps)
+  and captured at 388.5 ps; next come the window-empty register (-67.2 ps),
+  which decodes all 64 next valid bits, and a request lane into slice 2
+  (-46.9 ps), whose wire crosses slice 0 from the dispatch registers. Sizing
+  in the routed ECO did not mend them. Each needs a change of structure or
+  placement with its reason from run 53 (a registered head-row result for the
+  counters, an earlier empty flag, a stronger lane driver), not a setting.
+* Top clock slew: 55 register clock pins over 60 ps at TT behind the
+  window's entry gates (worst 123.9 ps). The gated leaves are split at 50 um
+  in the clock-tree stage, but not all of them reach the routed database
+  under that span.
+* Top routing: the ECO's reroute left 2 markers, both an M6 short of one
+  net at slice 1's west edge in the vertical channel, which LVS reads as a
+  short to VSS. The top's DRC passes on the windows that the sign-off
+  command drew (173 of 864); the rest of the die was not run.
+* Five pins over the slew limit at SS (worst 343.2 ps) after the ECO's slew
+  repair.
+* Flat timing reads the request lane into slice 2 at -113.0 ps, 66 ps worse
+  than sign-off's timing on the slice's view; the difference was not traced.
+* The clock-tree stage names the slice-branch buffers and their nets alike;
+  the final stage renames such nets, and the clock-tree stage's names are to
+  change with the next run of the top's tree.
 
 ## Building and testing
 
