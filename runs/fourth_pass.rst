@@ -14,8 +14,10 @@ the entries, which turns with each allocation as the tag counts; a gate
 opens while its entry is the next to be allocated, or while it is valid
 with a filter pending. The tag decode now reaches only the D pins. The
 sign-off command's lock, design, bench, coverage and mutants checks pass at
-the top on the changed RTL. In the new top (run 52) no path into a window
-gate is among the worst at any stage.
+the top on the changed RTL. The five worst setup paths in the sign-off
+timing of the new top after its ECO (run 53) end at the counters' add
+registers, the window-empty register and a request pin of slice 2; none of
+them ends at a window gate.
 
 Top clock tree: what run 48 showed
 ----------------------------------
@@ -79,9 +81,10 @@ SRAM's west edge at x = 274.5 um and two at slice 1's west edge in the
 vertical channel (x = 162.5 um, y = 185.1 um), one of them with VSS.
 
 On the extracted wires of the routed top the slice pins had moved apart
-again: 240.7, 261.8, 193.8 and 191.7 ps at SS, the channel to the lower
-slices faster and the upper slices' delay buffers slower than the placement
-estimate, while the top's registers came out at a mean of 450.5 ps. The
+again: 240.7, 261.8, 193.8 and 191.7 ps at SS, which reads as the channel
+to the lower slices faster, and the upper slices' delay buffers slower, than
+the placement estimate (the branch's wires were not compared one by one),
+while the top's registers came out at a mean of 450.5 ps. The
 worst setup path (-91.5 ps) ran into slice 2, whose clock pin was early:
 
 .. code-block:: text
@@ -95,9 +98,9 @@ A round that reroutes only the nets of the cells it changes would take a
 fraction of a whole reroute. It was tried on run 48's routed database in a
 scratch folder, with the extraction in a session of its own so that the
 routing session kept the wires' patches. It reproduced run 48's figures
-(-119.3 ps, 106 slew misses), mended 78 of the slew misses and changed 500
-cells on 1,199 nets. With a fresh global route for the guides, the detailed
-router read 38,421 markers in its first pass and 23,912 after its third;
+(-119.3 ps, 106 slew misses); repair_design left 28 slew misses on its own
+estimate, and the round changed 500 cells on 1,199 nets. With a fresh global route for the guides, the detailed
+router read 38,421 markers after its first pass and 23,912 after its third;
 with the stored guides, and the kept nets' guides cleared so that only the
 1,199 nets were routed, it read 20,184 in its first pass and stopped twice
 on DRT-1231 (an unchanged flop's scan enable pin without an access point).
@@ -110,8 +113,9 @@ The routed ECO (run 53)
 The ECO stage now first balances the slice pins again on the extracted
 wires: each pin is moved toward the top's mean register arrival less the
 slice's mean insertion (237.1 ps), by taking out the delay buffer ahead of a
-late pin buffer or adding one ahead of an early one. A first try missed the
-setting inside the round's procedure and was restarted. Then slew repair,
+late pin buffer or adding one ahead of an early one. Two earlier tries of
+the stage were stopped: one before the balance was written, and one in which
+the round's procedure did not see the setting. Then slew repair,
 setup repair by sizing, hold repair, legalization with the unchanged cells
 locked, and one whole reroute (about 40 minutes):
 
@@ -157,20 +161,21 @@ command of ``make signoff`` (``signoff run signoff/rfp.toml -j 8 --record``):
 
 .. code-block:: text
 
-   OPEN  electrical   10 of 19 items passed
-           fail slew/func/SS: 5 pins over; worst place14230/A 0.3432 ns (at most 0.32), place13930/Y 0.3277 ns (at most 0.32)
-   OPEN  slack        70 of 72 items passed
-           fail setup/func/SS: -0.090665 ns (at least 0), u_retire.head_select[19]$_SDFFE_PN0P_/QN to u_retire.u_counters.add_hit[0]$_SDFF_PP0_/D; 33 of 13886 endpoints miss, by 0.5979 ns in all
-   OPEN  lvs          6 of 7 items passed
-           fail shorts: 1 shorts: VSS to net13207
-   OPEN  clocks       21 of 24 items passed
-           fail slew/func/TT: 123.88 ps (at most 60), u_retire.g_entry[55].mask[6]$_DFFE_PP_/CLK; 55 of 5998 pins over
-   OPEN  routing      4 of 6 items passed
-           fail rules/Short/M6: 2 in .../routing/violations.txt: VSS and net13207 at 162.572 185.104 um, inst:u_slice1 and net13207 at 162.572 185.104 um
+   OPEN  electrical   10 of 19 items passed, 344 s
+           fail slew/func/SS: 5 pins over; worst place14230/A 0.3432 ns (at most 0.32), place13930/Y 0.3277 ns (at most 0.32) [open: ...]
+   OPEN  slack        70 of 72 items passed, 350 s
+           fail setup/func/SS: -0.090665 ns (at least 0), u_retire.head_select[19]$_SDFFE_PN0P_/QN to u_retire.u_counters.add_hit[0]$_SDFF_PP0_/D; 33 of 13886 endpoints miss, by 0.5979 ns in all [open: ...]
+   OPEN  lvs          6 of 7 items passed, 462 s
+           fail shorts: 1 shorts: VSS to net13207 [open: ...]
+   OPEN  clocks       21 of 24 items passed, 636 s
+           fail slew/func/TT: 123.88 ps (at most 60), u_retire.g_entry[55].mask[6]$_DFFE_PP_/CLK; 55 of 5998 pins over [open: ...]
+   OPEN  routing      4 of 6 items passed, 796 s
+           fail rules/Short/M6: 2 in .../routing/violations.txt: VSS and net13207 at 162.572 185.104 um, inst:u_slice1 and net13207 at 162.572 185.104 um [open: ...]
+           fail shorts: 1 shorts: VSS to net13207 on V6 at 162.576 185.104 um [open: ...]
    PASS  drc          3 of 3 items passed, 1443 s
            note: the deck ran on 173 of the die's 864 windows; --seed draws others
-   figures: ... cell_area_um2=6293.8 wire_length_um=6.1524e+05 power_mw=261.66 period_ns=0.888 setup_slack_ns=-0.090665 hold_slack_ns=0.002959 ...
    SIGNOFF OPEN rfp (not signed off): 24 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   (the other items of each check, the pending rows' text and the figures line are left out here)
 
 Static IR drop at the top is 1.71% on VDD (12.0 mV) and 1.63% on VSS, and
 the unit's power on the workload 261.7 mW, both estimates on the SRAMs'
