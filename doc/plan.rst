@@ -233,7 +233,13 @@ register is free, so a low ``res_ready`` never drops a row and a ready held
 high gives one result a cycle.
 
 The counters count at release: ``ROWS`` by one, ``PROBES[f]`` by the mask bit
-and ``HITS[f]`` by the recorded hit of an active filter.
+and ``HITS[f]`` by the recorded hit of an active filter. The released row's
+mask and hits are registered as the head-row mux gives them, the increments
+are registered from there, and the counters take them on the third edge
+after the release cycle. An APB read that starts after the row's result
+transfer samples the counters later than that, since its request is
+synchronized into the core clock first, so the interface's counter rules
+hold as written.
 
 Installs
 ~~~~~~~~
@@ -480,6 +486,16 @@ Changes after the freeze:
   enables, with 265 ps on one gate behind a long wire. The tag now reaches
   only the entries' D pins; a gate that opens with no allocation and no
   result holds its entry. The outline does not change.
+* The counters register the released row before their increments, one
+  edge more from release to count, and an entry's release, next valid bit
+  and done flag come from its own head-select bit, done flag and the skid
+  flag instead of the window-wide release decision (the same function, as
+  the head select is one-hot). Reason: the top's routed timing of run 53,
+  in which the worst setup class (-90.7 ps at SS, 16 endpoints) ran from
+  the head select through the head-row mux and 150 um of wire into the
+  counters' increment registers, and the window-empty register (-67.2 ps)
+  and nine entries' done flags (to -5.8 ps) took the release decision's
+  64-input reduction and then a second one. The outline does not change.
 
 Constraints and budgets
 -----------------------

@@ -17,25 +17,35 @@ module rfp_counters
   output logic [32*FILTERS-1:0] count_hits
 );
 
-  // The increments are registered first to keep the release decision off the adders.
-  // A clear drops the increment in flight with it, which reads the same as clearing after it.
+  // The released row is registered first as the window gives it, and the increments from that
+  // register, so that neither the release decision nor the window's head-row mux reaches the
+  // adders or the wire to them. A row is counted on the third edge after its release cycle,
+  // which is before an APB read that starts after its result transfer can sample a counter.
+  // A clear drops the increments in flight with it, which reads the same as clearing after them.
+  logic               step_row;
+  logic [FILTERS-1:0] step_probe;
+  logic [FILTERS-1:0] step_probe_hit;
   logic               add_row;
   logic [FILTERS-1:0] add_probe;
   logic [FILTERS-1:0] add_hit;
-  logic               counted;
-
-  assign counted = step && count_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n || count_clear) begin
+      step_row <= 1'b0;
       add_row <= 1'b0;
       add_probe <= '0;
       add_hit <= '0;
     end else begin
-      add_row <= counted;
-      add_probe <= counted ? step_mask : '0;
-      add_hit <= counted ? step_hit : '0;
+      step_row <= step && count_enable;
+      add_row <= step_row;
+      add_probe <= step_row ? step_probe : '0;
+      add_hit <= step_row ? step_probe_hit : '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    step_probe <= step_mask;
+    step_probe_hit <= step_hit;
   end
 
   // counters

@@ -146,7 +146,13 @@ module rfp_retire
   logic [FILTERS-1:0]    head_mask;
   logic [FILTERS-1:0]    head_hit;
 
-  assign head_release = |(entry_done & head_select) && skid_free;
+  // head_select is one-hot, so the head entry is released on its own done flag and the skid
+  // flag alone: an entry's release, and its next valid and done bits, come from registers beside
+  // it and not through the window-wide reduction that head_release takes.
+  logic [WINDOW-1:0] release_here;
+
+  assign release_here = head_select & entry_done & {WINDOW{skid_free}};
+  assign head_release = |release_here;
 
   always_comb begin
     head_mask = '0;
@@ -158,10 +164,8 @@ module rfp_retire
   end
 
   // window control
-  logic [WINDOW-1:0] release_here;
   logic [WINDOW-1:0] valid_next;
 
-  assign release_here = head_select & {WINDOW{head_release}};
   assign valid_next = (entry_valid & ~release_here) | alloc_here;
 
   // entry_done is built from the current valid bit, so an entry can leave from the second

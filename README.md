@@ -18,7 +18,7 @@ lane, grant and result logic in the north band. The routed top after its ECO
 (run 53) is in `runs/rfp_final.png`.*
 
 **Status: the slice is signed off; the unit is not.** The RTL is frozen (see
-the plan's RTL freeze section; two changes since, each with its reason).
+the plan's RTL freeze section; three changes since, each with its reason).
 `make signoff` was run on commit 836490e and ran to its end by itself: it
 built every level to GDS, ran both `signoff run`s and the project's own
 measurements, and failed where the top fails. Its `signoff run` of
