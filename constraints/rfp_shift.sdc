@@ -11,6 +11,12 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/rfp_environment.tcl
 
+# The slices' timing views give their pins no slew limit, so the standard
+# cells' 320 ps is set on the whole design: without it the slices' input
+# pins went unchecked, 177 of them over 320 ps on the routed top of run 53
+# (up to 356 ps), and 727 ps at global route in run 56.
+set_max_transition 320 [current_design]
+
 # The sideband register files have only a typical view, so they get 10% on delays and checks at every corner.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]

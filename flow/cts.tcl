@@ -181,6 +181,14 @@ if {[info exists gated_leaf_span]} {
   set limit [expr {round($gated_leaf_span * 1000)}]
   set split 0
   set groups 0
+  # A register's name from the database holds escaped brackets that get_pins
+  # reads as a pattern: named so, run 53's groups found no pins, and no
+  # buffer was placed. The timing pins are therefore found from the database
+  # pins of the registers' clock pins.
+  set timing_pin [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set timing_pin [sta::sta_to_db_pin $pin] $pin
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -192,8 +200,9 @@ if {[info exists gated_leaf_span]} {
         incr others
         continue
       }
+      if {![dict exists $timing_pin $iterm]} { error "gated leaf: no timing pin for [[$iterm getInst] getName]/CLK" }
       lassign [$iterm getAvgXY] found x y
-      lappend points [list "[[$iterm getInst] getName]/CLK" $x $y]
+      lappend points [list [dict get $timing_pin $iterm] $x $y]
     }
     if {$driver eq "" || $others > 0 || [llength $points] < 2} continue
     if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
@@ -206,9 +215,16 @@ if {[info exists gated_leaf_span]} {
       set y 0.0
       foreach point $group { set x [expr {$x + [lindex $point 1]}]; set y [expr {$y + [lindex $point 2]}] }
       set name gated_leaf_[incr groups]
-      insert_buffer -buffer_cell $gated_leaf_buffer -load_pins [get_pins [lmap point $group {lindex $point 0}]] \
+      insert_buffer -buffer_cell $gated_leaf_buffer -load_pins [lmap point $group {lindex $point 0}] \
         -buffer_name $name -net_name ${name}_net \
         -location [list [expr {$x / [llength $group] / 1000.0}] [expr {$y / [llength $group] / 1000.0}]]
+    }
+    set moved 0
+    foreach point $points {
+      if {[[[sta::sta_to_db_pin [lindex $point 0]] getNet] getName] ne [$net getName]} { incr moved }
+    }
+    if {$moved != [llength $points]} {
+      error "gated leaf: [$net getName] keeps [expr {[llength $points] - $moved}] of its [llength $points] registers"
     }
     puts [format "gated leaf: %s, %d registers over %.1f um, split in %d" [$net getName] [llength $points] \
       [expr {($width + $height) / 1000.0}] [llength [split_points $points $limit]]]
@@ -354,7 +370,7 @@ if {[llength $slice_pins] > 0} {
     set slice [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
     insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $slice/clk] \
-      -buffer_name slice_clock_$slice -net_name slice_clock_$slice \
+      -buffer_name slice_clock_$slice -net_name slice_clock_${slice}_net \
       -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0 + 1.5}]]
   }
 
@@ -447,23 +463,30 @@ if {[llength $slice_pins] > 0} {
     set slice_mean [expr {[late_mean $loads] + $slice_insertion}]
     puts [format "slice branch: top registers %.1f ps, slice registers %.1f ps (%.1f at the pins)" \
       $top_mean $slice_mean [expr {$slice_mean - $slice_insertion}]]
-    set gap [expr {abs($top_mean - $slice_mean)}]
-    if {$round > 0} { set step_delay [expr {abs($gap - $last_gap) / $added}] }
+    # The step is read from the signed lead: once the lead changes sides,
+    # its size alone gave run 57 a step of 0.1 ps and then 128 buffers.
+    set lead [expr {$top_mean - $slice_mean}]
+    set gap [expr {abs($lead)}]
+    if {$round > 0} { set step_delay [expr {abs($lead - $last_lead) / $added}] }
     if {$gap < $branch_tolerance} break
     # A gap under half a buffer's delay is left: one more buffer would only
     # move the lead to the other side (on run 48's placement, 10.2 ps after
     # 15.3 ps, and then 48 ps more on both sides).
     if {$round > 0 && $gap < $step_delay / 2} break
+    # A lead that changed sides is within one buffer's delay, and a buffer
+    # on the other side would only move it back (run 57: -12.7, then 12.8 ps).
+    if {$round > 0 && $lead * $last_lead < 0} break
     set early [expr {$top_mean < $slice_mean ? "top" : "slice"}]
     set added [expr {$step_delay > 0 ? max(1, int($gap / $step_delay)) : 1}]
+    if {$added > 8} { error "slice branch: $added delay buffers for a lead of [format %.1f $gap] ps" }
     for {set buffer 0} {$buffer < $added} {incr buffer} {
       incr count
       insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins "[$heads($early) getName]/A"] \
-        -buffer_name branch_delay_$count -net_name branch_delay_$count \
+        -buffer_name branch_delay_$count -net_name branch_delay_${count}_net \
         -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0 + 2.0}]]
       set heads($early) [inserted branch_delay_$count]
     }
-    set last_gap $gap
+    set last_lead $lead
   }
   puts "slice branch: $count delay buffers"
 }

@@ -33,7 +33,8 @@ proc measure {label} {
   global out eco_setup_trigger eco_hold_trigger eco_slew_margin platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/eco_$label.spef
-  foreach corner {SS FF} { read_spef -corner $corner $out/eco_$label.spef }
+  set ::eco_spef $out/eco_$label.spef
+  foreach corner {SS FF} { read_spef -corner $corner $::eco_spef }
   set slacks [list [worst max SS] [worst min FF] [worst min SS]]
   set ::slew_misses [sta::max_slew_violation_count]
   puts [format "eco: %s, setup SS %.1f ps, hold FF %.1f ps, hold SS %.1f ps, %d slew misses" \
@@ -64,6 +65,19 @@ proc repair_and_reroute {round} {
   # (RSZ-0074), so setup is mended by sizing, pin swaps and Vt alone.
   route_globally $out/eco_congestion.rpt
   global_route -start_incremental
+  # With no estimate made, the resizer timed each net that it touched on a
+  # wire-load model, no wire at all: run 53's repair took its setup to 0 ps
+  # by its own count and left -90.7 ps on the extracted wires, and a request
+  # lane into slice 2 kept two BUFx2 on 150 um where two larger buffers gain
+  # 93 ps. Where the settings ask for it, the global routes are estimated
+  # first and the extracted wires read back over them, so the nets left
+  # untouched keep their extraction and a touched one takes its global route.
+  global eco_touched_nets
+  if {[info exists eco_touched_nets] && $eco_touched_nets eq "global_route"} {
+    estimate_parasitics -global_routing
+    foreach corner {SS FF} { read_spef -corner $corner $::eco_spef }
+    puts [format "eco: round %d, touched nets on global routes, setup SS %.1f ps" $round [worst max SS]]
+  }
   # The slice branch against the top's tree, on the extracted wires
   # Balanced on placement estimates, the routed slice pins came out at
   # 240.7, 261.8, 193.8 and 191.7 ps at SS (run 52): the channel to the lower

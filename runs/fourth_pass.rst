@@ -64,6 +64,16 @@ with every class met at SS.
    slice pins: 220.8 224.7 223.6 223.1 ps
    slice branch: top registers 417.6 ps, slice registers 428.2 ps (214.8 at the pins)
 
+Correction, found in the fifth pass: the gated-leaf lines of runs 50 and 52
+are what the stage printed, but it placed none of those buffers. The stage
+named each register's clock pin from the database, whose names hold escaped
+brackets (``u_retire.g_entry\[57\]...``) that ``get_pins`` reads as a
+pattern, so every group found no pin (272 STA-0363 warnings in run 52's
+log) and no buffer was inserted; run 53's routed
+database has no ``gated_leaf_`` instance. The stage now takes the timing
+pins from the registers' database pins and stops when a split net keeps a
+register (see ``fifth_pass.rst``).
+
 Setup and hold were met at both corners after the tree. Global route
 cleared after 18 of its 50 extra passes (all 50 in runs 45 to 48), with the
 slew margin of its repair raised to 25% for the top:
