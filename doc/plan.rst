@@ -451,7 +451,7 @@ lower slices. The slice pins are first brought within 10 ps of the latest
 of them by delay buffers ahead of the earlier pin buffers. The earlier of
 the two roots is then delayed, one buffer at a time, until the top's
 registers meet the slices' mean register arrival, which the slice's timing
-views record, or lie within half a buffer's delay of it. A register that
+views record, lie within half a buffer's delay of it, or pass it. A register that
 the tree builder left more than 30 um from its leaf's driver moves to the
 nearest register leaf, the leaves behind the window's entry gates are split
 into groups no wider than 50 um, each with a buffer, and each sideband SRAM
@@ -541,7 +541,12 @@ directions, at every corner. The 218 ps clock-to-output of ``fakeram_256x64``
 then reads as 240 ps and its 50 ps setup and hold as 55 ps. Every port is
 driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF, the clock
 ports included. ``scan_en`` is held at 0 by case analysis in ``func`` and at 1
-in ``shift``.
+in ``shift``. The top's SDCs set the standard cells' 320 ps slew limit on the
+design, since the slice's timing views carry none on its pins; without it the
+slices' input pins were never checked (177 over 320 ps on run 53's routed
+top). The views' setup times at those pins are single values taken with the
+slice's own port driver, so a slow pin also costs time inside the slice that
+only the flat timing shows.
 
 Stage budgets
 ~~~~~~~~~~~~~

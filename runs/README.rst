@@ -21,6 +21,7 @@ The records below explain the runs that changed the plan or the flow:
 * Second pass: balanced trees, the routed ECO and the top's global route (``second_pass.rst``)
 * Third pass: patches kept, the slice signed off, the window's gates (``third_pass.rst``)
 * Fourth pass: the allocation pointer, the top's clock and a routed ECO (``fourth_pass.rst``)
+* Fifth pass: the counters, the slice pins' slew and an ECO on real wires (``fifth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +577,46 @@ The records below explain the runs that changed the plan or the flow:
      - 0
      - 30,599
      - 3,784.3
+   * - 55
+     - rfp_slice
+     - cts to final again on the changed shared scripts (twice); identical databases to run 44
+     - +3.9 (sign-off)
+     - -
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 30,599
+     - 3,784.3
+   * - 56
+     - rfp
+     - synth to grt (counter and release RTL, gated-leaf and M6-strip fixes); stopped before detailed routing
+     - -113.4 at grt (to_slice)
+     - -1,792.2 at grt
+     - -3.0 at grt
+     - 0
+     - -
+     - 48,113
+     - 6,250.4
+   * - 57
+     - rfp
+     - floorplan to place with the design's 320 ps slew limit; cts stopped at 128 slice-branch buffers
+     - +22.5 at place (clk)
+     - 0.0
+     - -
+     - -
+     - -
+     - 42,299
+     - 5,667.6
+   * - 58
+     - rfp
+     - cts (fixed branch balance) and grt on run 57's placement; 105 minutes of slew repair at grt
+     - -134.9 at grt (to_slice; 0.0 at cts)
+     - -398.2 at grt
+     - -0.6 at grt
+     - 0
+     - -
+     - 49,070
+     - 6,370.1
 
 Notes on the runs
 -----------------
@@ -639,7 +680,8 @@ threads, on views of run 26's clock tree, and changed only what went into the
 flow. Runs 36 to 38 ran from make with the slice stages marked as made
 (``make -o``), so that edits of shared scripts did not rerun the slice.
 
-Runs 42 to 49 are explained in ``third_pass.rst``, and runs 50 to 54 in ``fourth_pass.rst``.
+Runs 42 to 49 are explained in ``third_pass.rst``, runs 50 to 54 in ``fourth_pass.rst``,
+and runs 55 to 58 in ``fifth_pass.rst``.
 Runs 52 and 53 ran each stage of the top with the command that make prints
 for it, under the same stamps, so that the slice's stages, run again on the
 changed scripts through make (run 54), did not hold the top back; ``make

@@ -39,6 +39,21 @@ fails on setup (-113.0 ps) and meets hold. Every miss stands in
 836490e and the runs named in `runs/README.rst`; every figure that rests on
 the SRAM views is an estimate, because those views are typical only.
 
+**Since commit 836490e** (commits 8444818 and 9bf5da8, `runs/fifth_pass.rst`):
+the counters register the released row before their increments and the
+window's entries release on their own flags (RTL, with its reason from run
+53); the top's constraints put the 320 ps slew limit on the design, which
+the slice pins had lacked (177 pins over it on run 53's layout, not 5); the
+routed ECO times the nets it touches on their global routes instead of no
+wire; the clock-tree stage's split of the window's gated leaves, which had
+placed no buffer, now works, and the slice-branch balance no longer runs
+away; global route shuts M6 beside the slices' edges, where run 53's short
+was. The slice's stages, run again on the changed scripts, give the same
+databases. The top of the current commit has been built through global
+route only (run 58) and its detailed route was still running when these
+figures were written, so no figure of the table below comes from it and
+`make signoff` has not been run on it.
+
 ## Targets and measured results
 
 | target | limit | measured | where |
@@ -69,30 +84,37 @@ the SRAM views is an estimate, because those views are typical only.
 
 ## Open work
 
-* Top setup, -90.7 ps at SS on 33 endpoints (run 53). The worst class runs
-  from the window's head select through the 64-entry head-row hit and mask
-  mux into the counters' add registers, launched from a late leaf (497.5 ps)
-  and captured at 388.5 ps; next come the window-empty register (-67.2 ps),
-  which decodes all 64 next valid bits, and a request lane into slice 2
-  (-46.9 ps), whose wire crosses slice 0 from the dispatch registers. Sizing
-  in the routed ECO did not mend them. Each needs a change of structure or
-  placement with its reason from run 53 (a registered head-row result for the
-  counters, an earlier empty flag, a stronger lane driver), not a setting.
+* The top of the current commit through detailed routing, its ECO and
+  `make signoff`. Its global route (run 58) spent about 105 minutes in slew
+  repair, now that the slice pins are checked: the resizer reroutes the
+  dirty nets globally for each repeater it places. The routed ECO's slew
+  repair works the same way and will meet the same cost.
+* Request lanes into the lower slices: -134.9 ps at run 58's global route
+  (to_slice). The lanes cross slices 0 and 1 on M7, and the worst one is
+  driven onto 60.1 fF over slice 1 by an INVx3; its repeater now sits in
+  the channel beside the pin. The setup repair at that stage reports no miss
+  left before its legalization and incremental reroute, and the report after
+  them shows the miss; that gap is not traced.
+* Top setup on the routed layout, -90.7 ps at SS on 33 endpoints (run 53):
+  the counters' increment registers behind the head-row mux, the
+  window-empty register and the done flags, which the RTL change addresses,
+  and a request lane into slice 2. The change has not yet reached routing.
 * Top clock slew: 55 register clock pins over 60 ps at TT behind the
-  window's entry gates (worst 123.9 ps). The gated leaves are split at 50 um
-  in the clock-tree stage, but not all of them reach the routed database
-  under that span.
-* Top routing: the ECO's reroute left 2 markers, both an M6 short of one
-  net at slice 1's west edge in the vertical channel, which LVS reads as a
-  short to VSS. The top's DRC passes on the windows that the sign-off
-  command drew (173 of 864); the rest of the die was not run.
-* Five pins over the slew limit at SS (worst 343.2 ps) after the ECO's slew
-  repair.
-* Flat timing reads the request lane into slice 2 at -113.0 ps, 66 ps worse
-  than sign-off's timing on the slice's view; the difference was not traced.
-* The clock-tree stage names the slice-branch buffers and their nets alike;
-  the final stage renames such nets, and the clock-tree stage's names are to
-  change with the next run of the top's tree.
+  window's entry gates (run 53), on gated leaves that the clock-tree stage
+  had meant to split and never did; the split now works (run 58 split the
+  one leaf wider than 50 um), not yet through routing.
+* Top routing: run 53's 2 router markers and 1 LVS short, a channel wire
+  reaching into slice 1's M6 VSS strap; the strips beside the slices are now
+  shut on M6, not yet through routing. The top's DRC passes on the windows
+  that the sign-off command drew (173 of 864); the rest of the die was not
+  run.
+* Slew: 5 pins over 320 ps after run 53's ECO by sign-off's count, 177 with
+  the slice pins checked.
+* Flat timing reads the request lane into slice 2 at -113.0 ps (run 53), 66
+  ps worse than sign-off's timing on the slice's view. The view's setup at
+  that pin is a single value, taken with the slice's own port driver, while
+  the pin had 355.9 ps of slew; that is the likely part of the gap, not
+  traced further.
 
 ## Building and testing
 
