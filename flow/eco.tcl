@@ -71,7 +71,10 @@ proc repair_and_reroute {round} {
   # lane into slice 2 kept two BUFx2 on 150 um where two larger buffers gain
   # 93 ps. Where the settings ask for it, the global routes are estimated
   # first and the extracted wires read back over them, so the nets left
-  # untouched keep their extraction and a touched one takes its global route.
+  # untouched keep their extraction and a touched one is estimated instead
+  # of timed on a wire-load model. The global router routes no net of this
+  # routed database (0 um in run 58), so that estimate's source is not
+  # established.
   global eco_touched_nets
   if {[info exists eco_touched_nets] && $eco_touched_nets eq "global_route"} {
     estimate_parasitics -global_routing

@@ -609,14 +609,24 @@ The records below explain the runs that changed the plan or the flow:
      - 5,667.6
    * - 58
      - rfp
-     - cts (fixed branch balance) and grt on run 57's placement; 105 minutes of slew repair at grt
-     - -134.9 at grt (to_slice; 0.0 at cts)
+     - cts (fixed branch balance), grt (105 minutes of slew repair), route; eco stopped on signal 8 in its first round
+     - -102.6 extracted (-134.9 at grt, 0.0 at cts)
      - -398.2 at grt
-     - -0.6 at grt
+     - -5.8 extracted (-0.6 at grt)
+     - 0
+     - 69
+     - 49,070 at grt
+     - 6,370.1 at grt
+   * - 59
+     - rfp
+     - grt on run 58's clock tree with a 10% slew margin (scratch folder); 70 minutes of slew repair
+     - -89.3 at grt (to_slice)
+     - -570.2 at grt
+     - -0.2 at grt
      - 0
      - -
-     - 49,070
-     - 6,370.1
+     - 48,959
+     - 6,352.7
 
 Notes on the runs
 -----------------
@@ -681,7 +691,7 @@ flow. Runs 36 to 38 ran from make with the slice stages marked as made
 (``make -o``), so that edits of shared scripts did not rerun the slice.
 
 Runs 42 to 49 are explained in ``third_pass.rst``, runs 50 to 54 in ``fourth_pass.rst``,
-and runs 55 to 58 in ``fifth_pass.rst``.
+and runs 55 to 59 in ``fifth_pass.rst``.
 Runs 52 and 53 ran each stage of the top with the command that make prints
 for it, under the same stamps, so that the slice's stages, run again on the
 changed scripts through make (run 54), did not hold the top back; ``make

@@ -43,9 +43,10 @@ routes and then reading the SPEF back restores the extracted timing on the
 untouched nets (-90.7 ps and -47.1 ps on the lane, as before the estimate),
 and that a repair then resizes the lane's buffer (BUFx2 to BUFx3) instead of
 stopping. The ECO now does that where the settings ask for it (the top), and
-aims 20 ps past zero, since the global routes read the slice branch's clock
-about 30 ps later than the extraction does (245.0 against 214.9 ps at slice
-2's pin on the same database).
+aims 20 ps past zero. In the ECO session the global router routes no net
+(the nets keep their detailed wires: 0 um of global wire in run 58's ECO
+log), so what a touched net is timed on there, in place of the wire-load
+model, was not established.
 
 The slices' input pins were never checked for slew
 ---------------------------------------------------
@@ -103,10 +104,9 @@ Run 53's two router markers were one wire of ``req_bank[5]`` (to slices 1
 and 3) that ran down the vertical channel in the 0.54 um strip between
 slice 1's outline and its obstruction, and whose M6 end reached 63 nm into
 the slice's M6 VSS strap, which starts at the obstruction's edge; it was
-there after detailed routing and after the ECO's reroute alike. The global
-route stage now shuts, on the layers that the settings name (M6 at the
-top), the strips between each block's outline and its obstruction on its
-west and east edges (8 strips on the four slices).
+there after detailed routing and after the ECO's reroute alike. Run 58's
+global route shut those strips on M6 with obstructions on the four slices'
+west and east edges. It did not help: see run 58's detailed route below.
 
 The slice branch's balance
 --------------------------
@@ -172,3 +172,41 @@ slice 1 (253 ps of slew), then a BUFx3 in the channel beside slice 3's pin
 miss left by its own count before the legalization and the incremental
 reroute that follow it, as in run 56 (-113.4 ps there); the cause of that
 gap at this stage was not traced.
+
+Run 59 ran the same stage on run 58's clock tree in a scratch folder with
+the slew repair's margin at 10% instead of the top's 25%: 115 slew misses
+and 187 buffers in about 70 minutes, then -89.3 ps at SS on the same
+request lane (to_slice), -570.2 ps in all, hold -0.2 ps at FF and 48,959
+cells. The margin was left at 25% in the settings.
+
+Run 58's detailed route, and the ECO that stopped
+-------------------------------------------------
+
+Detailed routing ran its 20 passes in about 85 minutes and left 69 markers
+(29 shorts, 24 end-of-line keep-outs, 8 metal spacing, 5 cut spacing and 3
+end-of-line spacing; 50 of them on M6). The shorts sit again at slice 1's west edge,
+x = 162.47 to 162.60 um, now between the channel's wires and the new
+obstruction as well as VSS, so the strips were taken out of the flow again.
+
+The ECO stage extracted the routed wires and then stopped in its first
+round: ``insert_buffer``, adding a delay buffer to the slice branch, ended
+on signal 8 inside the legalizer's macro check (``pointOffMacro``); the
+cause was not traced.
+
+.. code-block:: text
+
+   eco: before, setup SS -102.6 ps, hold FF -5.8 ps, hold SS 12.5 ps, 43 slew misses
+   eco: round 1, touched nets on global routes, setup SS -102.6 ps
+   Signal 8 received
+   (the stack trace left out)
+
+On those extracted wires (``report_checks -format end`` on the routed
+database), the worst endpoints are request pins of the lower slices
+(``u_slice3/req_bank[21]`` -102.6 ps, ``u_slice3/req_pos[150]`` -83.8 ps)
+and of slice 1 (-64.4 ps); then the counters' new first register
+``step_probe_hit[2]`` at -76.5 ps, so the head-row mux and its wire still
+meet the register far from the mux; window entry 25's mask and pending
+registers (to -56.4 ps) and the probe stage (to -48.4 ps). The counters'
+class went from -90.7 to -76.5 ps, which is less than the change was meant
+to give. The RTL change, the slew limit and the ECO have therefore not been
+shown to close the top; the next pass starts from these paths.

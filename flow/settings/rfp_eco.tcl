@@ -1,8 +1,8 @@
 # rfp, timing ECO on the routed database
 
-# The touched nets are timed on their global routes, which read the slice
-# branch's clock about 30 ps apart from the extraction (run 53), so the
-# repair aims 20 ps past zero.
+# The touched nets are estimated, not extracted, and the global routes read
+# the slice branch's clock about 30 ps apart from the extraction (run 53),
+# so the repair aims 20 ps past zero.
 set eco_setup_margin 20
 set eco_hold_margin 5
 # Run 40 left 58 pins over the 320 ps slew limit at SS on the routed top,
@@ -15,6 +15,6 @@ set eco_rounds 1
 # wires (run 52), with one delay buffer as the step.
 set eco_slice_tolerance 12.0
 set eco_slice_delay_buffer BUFx4_ASAP7_75t_L
-# The nets that the repair touches are timed on their global routes, the
-# rest on the extracted wires (run 53's repair timed them on no wire).
+# The nets that the repair touches are estimated and the rest kept on the
+# extracted wires (run 53's repair timed the touched ones on no wire).
 set eco_touched_nets global_route

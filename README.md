@@ -39,20 +39,21 @@ fails on setup (-113.0 ps) and meets hold. Every miss stands in
 836490e and the runs named in `runs/README.rst`; every figure that rests on
 the SRAM views is an estimate, because those views are typical only.
 
-**Since commit 836490e** (commits 8444818 and 9bf5da8, `runs/fifth_pass.rst`):
-the counters register the released row before their increments and the
-window's entries release on their own flags (RTL, with its reason from run
-53); the top's constraints put the 320 ps slew limit on the design, which
-the slice pins had lacked (177 pins over it on run 53's layout, not 5); the
-routed ECO times the nets it touches on their global routes instead of no
-wire; the clock-tree stage's split of the window's gated leaves, which had
-placed no buffer, now works, and the slice-branch balance no longer runs
-away; global route shuts M6 beside the slices' edges, where run 53's short
-was. The slice's stages, run again on the changed scripts, give the same
-databases. The top of the current commit has been built through global
-route only (run 58) and its detailed route was still running when these
-figures were written, so no figure of the table below comes from it and
-`make signoff` has not been run on it.
+**Since commit 836490e** (`runs/fifth_pass.rst`): the counters register the
+released row before their increments and the window's entries release on
+their own flags (RTL, with its reason from run 53); the top's constraints
+put the 320 ps slew limit on the design, which the slice pins had lacked
+(177 pins over it on run 53's layout, not 5); the routed ECO no longer
+times the nets it touches on a wire-load model; the clock-tree stage's
+split of the window's gated leaves, which had placed no buffer, now works,
+and the slice-branch balance no longer runs away. The slice's stages, run
+again on the changed scripts, give the same databases. The top of the
+current commit went through detailed routing once (run 58, with M6 strips
+beside the slices that did not help and were taken out again): 69 router
+markers, setup -102.6 ps and hold -5.8 ps on the extracted wires, 43 slew
+misses; its ECO stopped on a crash in its first round, so it has no final
+database and `make signoff` has not been run on it. The table below keeps
+the figures of commit 836490e.
 
 ## Targets and measured results
 
@@ -84,30 +85,32 @@ figures were written, so no figure of the table below comes from it and
 
 ## Open work
 
-* The top of the current commit through detailed routing, its ECO and
-  `make signoff`. Its global route (run 58) spent about 105 minutes in slew
-  repair, now that the slice pins are checked: the resizer reroutes the
-  dirty nets globally for each repeater it places. The routed ECO's slew
-  repair works the same way and will meet the same cost.
-* Request lanes into the lower slices: -134.9 ps at run 58's global route
-  (to_slice). The lanes cross slices 0 and 1 on M7, and the worst one is
-  driven onto 60.1 fF over slice 1 by an INVx3; its repeater now sits in
-  the channel beside the pin. The setup repair at that stage reports no miss
-  left before its legalization and incremental reroute, and the report after
-  them shows the miss; that gap is not traced.
-* Top setup on the routed layout, -90.7 ps at SS on 33 endpoints (run 53):
-  the counters' increment registers behind the head-row mux, the
-  window-empty register and the done flags, which the RTL change addresses,
-  and a request lane into slice 2. The change has not yet reached routing.
+* The top of the current commit: its ECO stopped on signal 8 inside
+  `insert_buffer` (the legalizer's macro check) while adding a slice-branch
+  delay buffer (run 58), not traced; then `make signoff`. Its global route
+  spent about 105 minutes in slew repair, now that the slice pins are
+  checked: the resizer reroutes the dirty nets globally for each repeater
+  it places, and the routed ECO's slew repair works the same way.
+* Request lanes into the lower slices: -102.6 ps on run 58's extracted
+  wires before its ECO (-134.9 ps at its global route). The lanes cross
+  slices 0 and 1 on M7; the worst is driven onto 60.1 fF over slice 1 by an
+  INVx3, and its repeater now sits in the channel beside the pin. The setup
+  repair at global route reports no miss left before its legalization and
+  incremental reroute, and the report after them shows the miss; that gap
+  is not traced.
+* Top setup on the routed layout, -90.7 ps at SS on 33 endpoints after
+  run 53's ECO; on run 58's routed wires (the RTL change in, no ECO) the
+  counters' new first register still reads -76.5 ps behind the head-row
+  mux and its wire, window entry 25 -56.4 ps and the probe stage -48.4 ps.
 * Top clock slew: 55 register clock pins over 60 ps at TT behind the
   window's entry gates (run 53), on gated leaves that the clock-tree stage
   had meant to split and never did; the split now works (run 58 split the
   one leaf wider than 50 um), not yet through routing.
 * Top routing: run 53's 2 router markers and 1 LVS short, a channel wire
-  reaching into slice 1's M6 VSS strap; the strips beside the slices are now
-  shut on M6, not yet through routing. The top's DRC passes on the windows
-  that the sign-off command drew (173 of 864); the rest of the die was not
-  run.
+  reaching into slice 1's M6 VSS strap at its west edge; run 58 left 69
+  markers, 50 of them on M6 and its shorts at the same edge, with the strips
+  shut on M6 (taken out again). The top's DRC passes on the windows that
+  the sign-off command drew (173 of 864); the rest of the die was not run.
 * Slew: 5 pins over 320 ps after run 53's ECO by sign-off's count, 177 with
   the slice pins checked.
 * Flat timing reads the request lane into slice 2 at -113.0 ps (run 53), 66
