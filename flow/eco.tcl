@@ -66,7 +66,7 @@ proc repair_and_reroute {round} {
   route_globally $out/eco_congestion.rpt
   global_route -start_incremental
   # With no estimate made, the resizer timed each net that it touched on a
-  # wire-load model, no wire at all: run 53's repair took its setup to 0 ps
+  # wire-load model: run 53's repair took its setup to 0 ps
   # by its own count and left -90.7 ps on the extracted wires, and a request
   # lane into slice 2 kept two BUFx2 on 150 um where two larger buffers gain
   # 93 ps. Where the settings ask for it, the global routes are estimated

@@ -21,7 +21,7 @@ The records below explain the runs that changed the plan or the flow:
 * Second pass: balanced trees, the routed ECO and the top's global route (``second_pass.rst``)
 * Third pass: patches kept, the slice signed off, the window's gates (``third_pass.rst``)
 * Fourth pass: the allocation pointer, the top's clock and a routed ECO (``fourth_pass.rst``)
-* Fifth pass: the counters, the slice pins' slew and an ECO on real wires (``fifth_pass.rst``)
+* Fifth pass: the counters, the slice pins' slew and the ECO's estimates (``fifth_pass.rst``)
 
 .. list-table::
    :header-rows: 1

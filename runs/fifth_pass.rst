@@ -1,5 +1,5 @@
-Fifth pass: the counters, the slice pins' slew and an ECO on real wires
-========================================================================
+Fifth pass: the counters, the slice pins' slew and the ECO's estimates
+======================================================================
 
 Runs 55 to 59 of the run table.
 
@@ -30,15 +30,14 @@ routed database (BUFx6f and BUFx12f, with the extracted wires kept) moved
 the lane from -47.1 to +46.0 ps, yet the routed ECO of run 53 had left both
 at BUFx2.
 
-The routed ECO timed the nets it touched on no wire
----------------------------------------------------
+The routed ECO timed the nets it touched on a wire-load model
+-------------------------------------------------------------
 
 The ECO's repair printed ``EST-0027 no estimated parasitics. Using wire
 load models.`` and took setup to 0.000 ps by its own count, from -89.5 ps;
 the extraction after its reroute read -90.7 ps. With no estimate made in
 the session, the resizer times each net that it touches on a wire-load
-model, which in this platform carries no wire, so every move looked like a
-fix. A session on run 53's final database showed that estimating the global
+model, so it judged its moves on that model and not on the wires. A session on run 53's final database showed that estimating the global
 routes and then reading the SPEF back restores the extracted timing on the
 untouched nets (-90.7 ps and -47.1 ps on the lane, as before the estimate),
 and that a repair then resizes the lane's buffer (BUFx2 to BUFx3) instead of
@@ -56,8 +55,8 @@ constraints set none on the design, so the standard cells' 320 ps applied
 everywhere but at the slice pins. With ``set_max_transition 320
 [current_design]`` read in a session on run 53's routed top, 177 pins were
 over, almost all of them slice input pins (up to 356 ps) where sign-off's
-electrical check had listed 5. The global route of run 56 (the new RTL, no
-other change) timed a request tag into slice 2 with 727.5 ps at the pin
+electrical check had listed 5. The global route of run 56 (the new RTL, before
+the slew limit) timed a request tag into slice 2 with 727.5 ps at the pin
 behind a BUFx3 on 63 fF, and its worst class, to_slice, at -113.4 ps; that
 run was stopped before detailed routing. The top's constraints in both
 modes now set the limit on the design.

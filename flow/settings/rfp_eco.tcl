@@ -16,5 +16,6 @@ set eco_rounds 1
 set eco_slice_tolerance 12.0
 set eco_slice_delay_buffer BUFx4_ASAP7_75t_L
 # The nets that the repair touches are estimated and the rest kept on the
-# extracted wires (run 53's repair timed the touched ones on no wire).
+# extracted wires (run 53's repair timed the touched ones on a wire-load
+# model).
 set eco_touched_nets global_route
