@@ -69,17 +69,20 @@ proc repair_and_reroute {round} {
   # wire-load model: run 53's repair took its setup to 0 ps
   # by its own count and left -90.7 ps on the extracted wires, and a request
   # lane into slice 2 kept two BUFx2 on 150 um where two larger buffers gain
-  # 93 ps. Where the settings ask for it, the global routes are estimated
-  # first and the extracted wires read back over them, so the nets left
-  # untouched keep their extraction and a touched one is estimated instead
-  # of timed on a wire-load model. The global router routes no net of this
-  # routed database (0 um in run 58), so that estimate's source is not
-  # established.
+  # 93 ps. Where the settings ask for it, the nets are estimated on their
+  # placement (Steiner trees and the layer averages) and the extracted wires
+  # read back over them, so the nets left untouched keep their extraction
+  # and a touched one is estimated on its placement. An estimate from the
+  # global routes served neither: the global router routes no net of this
+  # routed database (0 um in run 58), and the slew repair then stopped on
+  # RSZ-0074, finding no route to a net's pins (run 60).
   global eco_touched_nets
-  if {[info exists eco_touched_nets] && $eco_touched_nets eq "global_route"} {
-    estimate_parasitics -global_routing
+  if {[info exists eco_touched_nets] && $eco_touched_nets eq "placement"} {
+    estimate_parasitics -placement
     foreach corner {SS FF} { read_spef -corner $corner $::eco_spef }
-    puts [format "eco: round %d, touched nets on global routes, setup SS %.1f ps" $round [worst max SS]]
+    puts [format "eco: round %d, touched nets on placement estimates, setup SS %.1f ps" $round [worst max SS]]
+  } elseif {[info exists eco_touched_nets]} {
+    error "eco: eco_touched_nets $eco_touched_nets is not known"
   }
   # The slice branch against the top's tree, on the extracted wires
   # Balanced on placement estimates, the routed slice pins came out at
@@ -111,13 +114,43 @@ proc repair_and_reroute {round} {
     }
     set added 0
     set removed 0
+    # insert_buffer legalizes each buffer that it adds, which needs the
+    # legalizer's grid: with no detailed placement before it in the session,
+    # it stopped on signal 8 in the legalizer's macro check (run 58). A
+    # detailed placement with every cell locked sets the grid up and moves
+    # nothing.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    # A pin whose step is larger than twice the tolerance can swing from one
+    # side to the other (run 60: slice 1 between 241.5 and 268.4 ps against
+    # 254.5 for all eight passes), so a pin is moved back at most once: at
+    # its first change of side it takes the nearer of its last two states
+    # and is left there.
+    set last_side [dict create]
+    set last_arrival [dict create]
+    set settled {}
     for {set pass 0} {$pass < 8} {incr pass} {
       set changes 0
       set line {}
       foreach slice [lsort $slices] {
         set arrival [get_property [get_pins $slice/clk] arrival_max_rise]
         lappend line [format %.1f $arrival]
+        if {$slice in $settled} continue
         if {abs($target - $arrival) <= $eco_slice_tolerance} continue
+        set side [expr {$arrival > $target ? 1 : -1}]
+        if {[dict exists $last_side $slice] && [dict get $last_side $slice] != $side} {
+          lappend settled $slice
+          if {abs($target - [dict get $last_arrival $slice]) >= abs($target - $arrival)} continue
+        }
+        dict set last_side $slice $side
+        dict set last_arrival $slice $arrival
         set head ""
         foreach candidate [$block getInsts] {
           if {[string match slice_clock_$slice* [$candidate getName]]} { set head $candidate }

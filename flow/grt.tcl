@@ -10,6 +10,47 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Strips along the blocks' side edges
+# A block's own straps reach from its obstruction's edge, 0.54 um inside its
+# outline, and the router ran wires down the free strip outside it: on run
+# 53's top a wire in the channel ended 63 nm into the M6 VSS strap at slice
+# 1's west edge, a short that 20 passes did not mend. Where the settings
+# name layers, the strip between each block's outline and its obstruction on
+# its west and east edges is shut on them.
+if {[info exists block_edge_layers]} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set shut 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set low {}
+    set high {}
+    foreach obstruction [$master getObstructions] {
+      lappend low [$obstruction xMin]
+      lappend high [$obstruction xMax]
+    }
+    if {[llength $low] == 0} continue
+    set west [tcl::mathfunc::min {*}$low]
+    set east [expr {[$master getWidth] - [tcl::mathfunc::max {*}$high]}]
+    if {[$inst getOrient] in {MY R180 MXR90 R270}} { lassign [list $east $west] west east }
+    foreach name $block_edge_layers {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} { error "no layer $name for the block edge strips" }
+      if {$west > 0} {
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $west}] [$box yMax]
+        incr shut
+      }
+      if {$east > 0} {
+        odb::dbObstruction_create $block $layer [expr {[$box xMax] - $east}] [$box yMin] [$box xMax] [$box yMax]
+        incr shut
+      }
+    }
+  }
+  puts "block edges: $shut strips shut on $block_edge_layers"
+}
+
 # Without -allow_congestion the router stops on any overflow left after its iterations.
 source flow/global_route.tcl
 route_globally $out/grt_congestion.rpt

@@ -22,6 +22,7 @@ The records below explain the runs that changed the plan or the flow:
 * Third pass: patches kept, the slice signed off, the window's gates (``third_pass.rst``)
 * Fourth pass: the allocation pointer, the top's clock and a routed ECO (``fourth_pass.rst``)
 * Fifth pass: the counters, the slice pins' slew and the ECO's estimates (``fifth_pass.rst``)
+* Sixth pass: the routed ECO on run 58, and the lanes' global routes (``sixth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -699,3 +700,33 @@ signoff`` then found every stage up to date.
 The slice's setup WNS and TNS in runs 42 and 44 are the flow's, on its own
 extraction, which reads the input paths about 23 ps slower than the sign-off
 command's (-3.6 and +3.9 ps there).
+   * - 60
+     - rfp
+     - eco on run 58's routed database (legalizer grid set up); its slew repair stopped on RSZ-0074 before any change
+     - -102.6 extracted (before)
+     - -
+     - -5.8 extracted (before)
+     - 0
+     - 69 (route)
+     - -
+     - -
+   * - 61
+     - rfp
+     - eco on run 58's routed database (touched nets on placement estimates, branch balance settled), final, make signoff
+     - -39.1 (sign-off)
+     - -1,593 (sign-off)
+     - +4.6 (sign-off)
+     - 0
+     - 15
+     - 49,170
+     - 6,390.1
+   * - 62
+     - rfp
+     - grt on run 58's clock tree in scratch sessions: the stage's steps timed one by one, and fresh global routes with and without resistance-aware layer assignment (no repair)
+     - -91.8 after the stage's repair; unrepaired -173.1, resistance-aware -23.4
+     - -
+     - +5.5 after the repair; unrepaired -30.8, resistance-aware -1.6
+     - 0
+     - -
+     - -
+     - -

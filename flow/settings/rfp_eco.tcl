@@ -15,7 +15,8 @@ set eco_rounds 1
 # wires (run 52), with one delay buffer as the step.
 set eco_slice_tolerance 12.0
 set eco_slice_delay_buffer BUFx4_ASAP7_75t_L
-# The nets that the repair touches are estimated and the rest kept on the
-# extracted wires (run 53's repair timed the touched ones on a wire-load
-# model).
-set eco_touched_nets global_route
+# The nets that the repair touches are estimated on their placement and the
+# rest kept on the extracted wires (run 53's repair timed the touched ones
+# on a wire-load model; on global-route estimates run 60's slew repair
+# stopped on RSZ-0074).
+set eco_touched_nets placement

@@ -43,6 +43,9 @@ set grid_ceiling 1
 set gcell_size 0.57
 set pin_row_reach 0.27
 set grt_setup_repair 1
+# The slices' side strips outside their obstruction are shut on M6, where
+# their straps end (run 53's short at slice 1's west edge).
+set block_edge_layers {M6}
 # The routed top of run 48 had 106 pins over the 320 ps slew limit at SS,
 # up to 53% over, on nets that the global route's estimate held under it
 # with the 10% margin of the slice.
