@@ -2,7 +2,7 @@
 
 proc route_globally {report} {
   global bottom_routing_layer top_routing_layer layer_adjustment clock_routing_layers
-  global grid_ceiling gcell_size pin_row_reach layer_adjustments
+  global grid_ceiling gcell_size pin_row_reach layer_adjustments grt_resistance_aware
   set layers $bottom_routing_layer-$top_routing_layer
   if {![info exists clock_routing_layers]} { set clock_routing_layers $layers }
   set_routing_layers -signal $layers -clock $clock_routing_layers
@@ -45,7 +45,13 @@ proc route_globally {report} {
     set offset [expr {([tcl::mathfunc::min {*}$lower_edge] + round($pin_row_reach * $dbu)) % $gcell}]
     set grid_origin [list 0 $offset]
   }
-  global_route -grid_origin $grid_origin -congestion_report_file $report -verbose
+  # The router's layer assignment, resistance-aware, moves long nets to the
+  # upper layers. Without it the request lanes into the lower slices took
+  # M2 and M3 in the band: from run 58's clock tree, -173.1 ps at SS and 114
+  # slew misses on the fresh global routes, with it -23.4 ps and 47 (run 62).
+  set extra {}
+  if {[info exists grt_resistance_aware] && $grt_resistance_aware} { lappend extra -resistance_aware }
+  global_route -grid_origin $grid_origin -congestion_report_file $report -verbose {*}$extra
 }
 
 # the ceiling layer comes off before a database is written

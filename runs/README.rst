@@ -730,3 +730,33 @@ command's (-3.6 and +3.9 ps there).
      - -
      - -
      - -
+   * - 63
+     - rfp
+     - grt with resistance-aware layer assignment on run 58's clock tree, then route (scratch folder, both databases taken into the build)
+     - -22.0 at grt (clk)
+     - -1,379.3 at grt
+     - 0.0 at grt
+     - 0
+     - 5
+     - 48,322 at grt
+     - 6,299.8 at grt
+   * - 64
+     - rfp
+     - eco on run 63's route, final, make signoff
+     - -35.8 (flow's final timing; -77.1 extracted before the eco)
+     - -3,893.8
+     - +2.0
+     - 0
+     - 13
+     - 48,405
+     - 6,313.5
+   * - 65
+     - rfp
+     - grt in up to three repair rounds on routes estimated afresh, then route (scratch folder, run 58's clock tree)
+     - 0.0 at grt (-22.0, -57.1, 0.0 by round)
+     - 0.0 at grt
+     - +8.8 at grt
+     - 0
+     - 75
+     - 48,385 at grt
+     - 6,308.9 at grt

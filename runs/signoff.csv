@@ -1,18 +1,18 @@
 name,figure,value
 rfp,bench_rows_per_kcycle,966.9
-rfp,cell_area_um2,6390.09
+rfp,cell_area_um2,6313.5
 rfp,core_area_um2,84431.3
 rfp,die_area_um2,84431.3
 rfp,excepted_endpoints,1330
 rfp,exceptions,15
-rfp,hold_slack_ns,0.004644
+rfp,hold_slack_ns,0.00196
 rfp,max_delays_ns,0.888
 rfp,period_ns,0.888
-rfp,power_mw,262.386
-rfp,setup_slack_ns,-0.039089
+rfp,power_mw,261.923
+rfp,setup_slack_ns,-0.035761
 rfp,synth_cells,40296
 rfp,timed_endpoints,42380
-rfp,wire_length_um,625190
+rfp,wire_length_um,617182
 rfp_slice,bench_rows_per_kcycle,966.9
 rfp_slice,cell_area_um2,3784.28
 rfp_slice,core_area_um2,16370.4

@@ -1,7 +1,7 @@
 Sixth pass: the routed ECO on run 58, and the lanes' global routes
 ==================================================================
 
-Runs 60 to 63 of the run table.
+Runs 60 to 65 of the run table.
 
 The ECO's legalizer grid
 ------------------------
@@ -99,6 +99,16 @@ figure, as in run 53. ``make signoff`` ended with 15 steps passed and 1
 failed (flat timing); the top's ``signoff run`` step passed, since each of
 its open checks has its row in the pending list.
 
+The probe stage's 86 endpoints are its output registers. On run 61's wires
+the worst path runs from one of them through 16 cells to a BUFx24 whose
+net drives 77 loads (95.5 fF, 120.6 ps), OAI21 gates ahead of the output
+registers' D pins, and the capture register's clock arrives 65.5 ps ahead
+of the launch (45.4 ps of it given back as common path). The stage's skid
+buffer loads its output registers on ``out_ready | ~out_valid``, with
+``out_ready`` from the dispatch, which is the likely select on that net;
+the path was not traced further. Sizing, which is all the ECO does to
+setup, has little left to take there.
+
 What run 58's routed paths showed
 ---------------------------------
 
@@ -180,6 +190,142 @@ The router's resistance-aware layer assignment puts the long nets on the
 upper layers, and the request lanes left the worst paths (95 setup
 endpoints missed; the count without the setting was not taken, and run
 58's stage found 388 after its slew repair). Adding
-``-critical_nets_percentage 10`` changed nothing. The setting is for the
-next pass's global route of the top; it has not yet been through detailed
-routing.
+``-critical_nets_percentage 10`` changed nothing. The top's global route
+now asks for it (run 63 below); the slice's does not.
+
+Run 63: the resistance-aware global route through detailed routing
+-------------------------------------------------------------------
+
+Run 63 ran the global-route stage with the resistance-aware layer
+assignment, and then detailed routing, on run 58's clock-tree database in a
+scratch folder whose flow files were this commit's; its two databases were
+then taken into the build folder with the stamps that those inputs give.
+The stage's slew repair took about 70 minutes (148 misses at its 25%
+margin, 256 buffers), its setup repair 76 endpoints and its hold repair 196
+buffers:
+
+.. code-block:: text
+
+   SS: setup WNS -22.0 ps, hold WNS 0.0 ps
+   FF: setup WNS 0.0 ps, hold WNS 0.0 ps
+   worst of both corners: tns max -1379.31, tns min 0.00 (ps)
+   worst setup slack at SS by class
+     clk         -22.0 ps
+     to_slice    -19.3 ps
+     from_slice  0.0 ps
+   (the input, output, apb_pclk, sram_read and sram_write classes, all met, left out)
+   cells 48322 (taps and fill left out), cell area 6299.8 um2, SLVT 77 = 0.2%
+
+against run 58's -134.9 ps (to_slice) and 49,070 cells. The clk class's
+worst is again the probe stage's output registers. Detailed routing took 79
+minutes and left 5 markers (run 58: 69), all of them M6 spacing or
+end-of-line spacing to the strip beside slice 1's west edge (x = 161.94
+to 162.00 um).
+
+Run 64: run 63's ECO, the final database and make signoff
+---------------------------------------------------------
+
+.. code-block:: text
+
+   eco: before, setup SS -77.1 ps, hold FF -8.7 ps, hold SS 11.7 ps, 19 slew misses
+   eco: round 1, touched nets on placement estimates, setup SS -77.1 ps
+   eco: slice pins 219.5 221.8 210.8 206.9 ps against 233.5 ps
+   eco: slice pins 245.2 221.8 237.4 236.9 ps against 233.5 ps
+   eco: round 1, slice branch: 3 delay buffers added, 0 taken out
+   [INFO RSZ-0034] Found 34 slew violations.
+   [INFO RSZ-0038] Inserted 30 buffers in 34 nets.
+   eco: round 1, 0 slew misses after repair_design
+   [INFO RSZ-0051] Resized 190 instances: 116 up, 0 up match, 0 down, 74 VT
+   [INFO RSZ-0032] Inserted 50 hold buffers.
+   eco: round 1, 258 cells new, resized or moved
+   eco: round 1, detailed route, 13 markers left
+   eco: round1, setup SS -35.8 ps, hold FF 2.0 ps, hold SS 11.9 ps, 0 slew misses
+   eco: misses left after 1 rounds
+   (the repair's tables and the router's passes left out)
+
+The extracted wires of run 63's route read -77.1 ps at SS, 55 ps worse than
+its global route's estimate (-22.0 ps), so the gap between the global
+route's estimate and the extraction is still there with the resistance-aware
+assignment. After the ECO the worst classes in the flow's final timing are
+the probe stage (-35.8 ps), a request lane into slice 2 (-20.6 ps, from
+``u_dispatch.lane_rank[20]``) and slice 3's outputs into the window's done
+flags (-12.1 ps); TNS is -3,893.8 ps against run 61's -1,592.9 ps, and no
+pin is over the slew limit. The router's 13 markers are 4 M6 spacings to
+the strip at slice 1's west edge and 9 M4 spacings and end-of-line rules at
+the low sideband SRAM's pin edge (x = 274.6 um); none is a short.
+
+``make signoff`` found every stage up to date but the top's clock-tree
+stage, whose settings file had changed (it wrote the same database again,
+so the global route's stamp still held), and the top's GDS; the slice's
+``signoff run`` passed again (SIGNOFF PASS, 27 checks). The top's ended
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfp (not signed off): 24 passed; failed: lvs, clocks, electrical; open: routing, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+where each of the three failed checks failed only on its pending row
+(``nothing fails under the pending row rfp:electrical: remove the row``, and
+the same for ``rfp:lvs`` and ``rfp:clocks``): no pin is over the slew limit,
+LVS finds no short, and every register clock pin is within 60 ps. Sign-off's
+setup is -35.8 ps at SS on 258 of 13,920 endpoints (-3.894 ns in all), 247
+of them the probe stage's output registers (-3.785 ns), then request pins
+of slices 2 and 3 (to -20.6 ps), the counters' first register (-17.3 ps),
+the window's done flags from slice 3 (to -12.1 ps) and the window-empty
+register (-6.2 ps); hold is met (+2.0 ps). DRC passes on the 173 windows
+that the deck ran, and IR drop is 1.71%. The project's own checks: clock
+insertion 463.2 ps and skew 77.7 ps at SS (276.9 and 52.8 ps at FF), SLVT
+0.31%, utilization 85.93%, both scan flushes and the four-state reset
+pass; flat timing fails on setup, -64.8 ps at SS in func on a lane into
+slice 2's queue entries (hold met, +2.0 ps at FF).
+
+With the three rows removed, the five affected checks were run again on the
+same databases (``signoff run signoff/rfp.toml --only
+electrical,lvs,clocks,slack,routing``, in a folder of its own):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 239 s
+   PASS  electrical   19 of 19 items passed, 271 s
+   OPEN  slack        70 of 72 items passed, 272 s
+   OPEN  routing      5 of 9 items passed, 368 s
+   PASS  clocks       24 of 24 items passed, 545 s
+   SIGNOFF PARTIAL rfp (not signed off): 3 passed; open: routing, slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+A whole ``signoff run`` of the top with the new pending list has not been
+made; the checks left out of the partial run are those that passed in the
+whole run before it.
+
+Run 65: the global route's repair in rounds
+-------------------------------------------
+
+Run 65 ran the global-route stage on run 58's clock tree in a second scratch
+folder, with the resistance-aware assignment and the repair in up to three
+rounds, each judged on the routes estimated afresh after its incremental
+reroute. Its first round equals run 63's stage; the second made the setup
+worse, the third met it:
+
+.. code-block:: text
+
+   grt: round 1, setup SS -22.0 ps, hold 7.1 ps, 5 slew misses
+   grt: round 2, setup SS -57.1 ps, hold 9.2 ps, 7 slew misses
+   grt: round 3, setup SS 0.0 ps, hold 8.8 ps, 9 slew misses
+   (each round's repair lines left out)
+   worst of both corners: tns max 0.00, tns min 0.00 (ps)
+   cells 48385 (taps and fill left out), cell area 6308.9 um2, SLVT 83 = 0.2%
+
+The stage took about 112 minutes, most of it the first round's slew
+repair. Detailed routing then took about 80 minutes and left 75 markers
+(58 shorts), most of them on M6 in the vertical channel at slice 1's west
+edge and at the low sideband SRAM's pin edge, against run 63's 5. Its
+wires, extracted in a scratch session, read
+
+.. code-block:: text
+
+   extracted: setup SS -63.8 ps, hold FF -6.9 ps, hold SS 12.4 ps, 17 slew misses
+   tns max -8277.9
+
+so the rounds' 0.0 ps at global route lost 64 ps to the extraction, about
+as much as run 63's single round (-22.0 to -77.1 ps). The gap lies between
+the global route's estimate and the detailed route's wires, and the rounds
+do not close it; they are not taken into the flow. Which nets lose the
+time between the two was not traced.

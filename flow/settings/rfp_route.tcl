@@ -43,6 +43,8 @@ set grid_ceiling 1
 set gcell_size 0.57
 set pin_row_reach 0.27
 set grt_setup_repair 1
+# long nets onto the upper layers by their resistance (see the global route)
+set grt_resistance_aware 1
 # The slices' side strips outside their obstruction are shut on M6, where
 # their straps end (run 53's short at slice 1's west edge).
 set block_edge_layers {M6}
