@@ -23,6 +23,7 @@ The records below explain the runs that changed the plan or the flow:
 * Fourth pass: the allocation pointer, the top's clock and a routed ECO (``fourth_pass.rst``)
 * Fifth pass: the counters, the slice pins' slew and the ECO's estimates (``fifth_pass.rst``)
 * Sixth pass: the routed ECO on run 58, and the lanes' global routes (``sixth_pass.rst``)
+* Seventh pass: the top's last setup misses, and Vt swaps (``seventh_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -700,6 +701,24 @@ signoff`` then found every stage up to date.
 The slice's setup WNS and TNS in runs 42 and 44 are the flow's, on its own
 extraction, which reads the input paths about 23 ps slower than the sign-off
 command's (-3.6 and +3.9 ps there).
+
+Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
+``seventh_pass.rst``. Run 67 ran at 4 threads per OpenROAD run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 27 9 10 8 8 8 9 8
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC markers
+     - cells
+     - area (um2)
    * - 60
      - rfp
      - eco on run 58's routed database (legalizer grid set up); its slew repair stopped on RSZ-0074 before any change
@@ -760,3 +779,33 @@ command's (-3.6 and +3.9 ps there).
      - 75
      - 48,385 at grt
      - 6,308.9 at grt
+   * - 66
+     - rfp
+     - eco on run 63's route with the touched nets' estimates scaled to the extraction (scratch folder, trial script), stopped in round 2
+     - -29.3 after round 1 (-77.1 before)
+     - -
+     - +3.9 after round 1
+     - 0
+     - 74 after round 1
+     - -
+     - -
+   * - 67
+     - rfp
+     - synth to cts with the probe stage's output registers behind a clock gate (scratch copy, 4 threads, not in the design)
+     - -0.5 at cts (the gate's enable); probe registers +232.5
+     - -0.7 at cts
+     - 0.0 at cts
+     - -
+     - -
+     - 47,855 at cts
+     - 6,223.5 at cts
+   * - 68
+     - rfp
+     - eco on run 63's route with Vt swaps on its rerouted wires, final, make signoff
+     - 0 (sign-off; the flow's final timing +2.4 at a register, +0.2 at a slice input; -35.8 before the Vt swaps)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 13
+     - 48,405
+     - 6,313.5

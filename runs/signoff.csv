@@ -8,8 +8,8 @@ rfp,exceptions,15
 rfp,hold_slack_ns,0.00196
 rfp,max_delays_ns,0.888
 rfp,period_ns,0.888
-rfp,power_mw,261.923
-rfp,setup_slack_ns,-0.035761
+rfp,power_mw,261.948
+rfp,setup_slack_ns,0
 rfp,synth_cells,40296
 rfp,timed_endpoints,42380
 rfp,wire_length_um,617182

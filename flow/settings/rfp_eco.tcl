@@ -20,3 +20,7 @@ set eco_slice_delay_buffer BUFx4_ASAP7_75t_L
 # on a wire-load model; on global-route estimates run 60's slew repair
 # stopped on RSZ-0074).
 set eco_touched_nets placement
+# The last setup misses are mended by Vt swaps chosen on the rerouted wires,
+# up to this margin (on run 64's final wires, 285 swaps took setup from
+# -35.8 ps to 0.0 ps in a trial session, before any was taken back for hold).
+set eco_vt_margin 10
