@@ -74,7 +74,7 @@ rfp-stitch: rfp_slice-stitch
 	  --outputs build/$*/place.odb build/$*/place.def build/$*/place_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=place $(OPENROAD) flow/place.tcl
 
-# clock tree, global route, detailed route, timing ECO, fill and the final database
+# clock tree, global route, detailed route, timing ECO, route fix, fill and the final database
 BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/checks.tcl flow/clock_report.tcl flow/report_timing.tcl
 
 %-cts: %-place
@@ -102,9 +102,16 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_r
 	  --outputs build/$*/eco.odb build/$*/eco_drc.rpt build/$*/eco_vt_swaps.txt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=eco $(OPENROAD) flow/eco.tcl
 
-%-final: %-eco
+# the router's last markers, mended by routing their nets again
+%-fix: %-eco
+	$(STAMP) --stamp build/$*/fix.stamp --log build/$*/fix.log \
+	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(FLOW_COMMON) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/route_fix.tcl \
+	  --outputs build/$*/fix.odb build/$*/fix_drc.rpt \
+	  -- env LEVEL=$* OUT=build/$* $(OPENROAD) flow/route_fix.tcl
+
+%-final: %-fix
 	$(STAMP) --stamp build/$*/final.stamp --log build/$*/final.log \
-	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt build/$*/eco_vt_swaps.txt $(SDC_$*) $(BACK_COMMON) flow/final.tcl \
+	  --inputs build/$*/fix.odb build/$*/fix_drc.rpt build/$*/eco_vt_swaps.txt $(SDC_$*) $(BACK_COMMON) flow/final.tcl \
 	  --outputs build/$*/final.odb build/$*/final.def build/$*/final.v build/$*/final.spef build/$*/final_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=final $(OPENROAD) flow/final.tcl
 

@@ -5,7 +5,7 @@ source flow/checks.tcl
 source flow/clock_report.tcl
 source flow/settings/${level}_route.tcl
 read_timing_views
-read_db $out/eco.odb
+read_db $out/fix.odb
 set block [ord::get_db_block]
 
 # The Vt swaps that the ECO stage chose on extracted wires, made by name. A
@@ -72,8 +72,8 @@ source flow/report_timing.tcl
 # Router markers are counted in the timing report and the stage goes on, so
 # that the GDS is written and the sign-off command's routing, DRC and LVS
 # checks judge them; make signoff fails on those checks.
-set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
+set markers [regexp -all -line {^\s*violation type:} [exec cat $out/fix_drc.rpt]]
 set report [open $out/final_timing.rpt a]
 puts $report "router markers $markers"
 close $report
-if {$markers > 0} { puts "WARNING: detailed route left $markers markers, see $out/eco_drc.rpt" }
+if {$markers > 0} { puts "WARNING: detailed route left $markers markers, see $out/fix_drc.rpt" }

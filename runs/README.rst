@@ -24,6 +24,7 @@ The records below explain the runs that changed the plan or the flow:
 * Fifth pass: the counters, the slice pins' slew and the ECO's estimates (``fifth_pass.rst``)
 * Sixth pass: the routed ECO on run 58, and the lanes' global routes (``sixth_pass.rst``)
 * Seventh pass: the top's last setup misses, and Vt swaps (``seventh_pass.rst``)
+* Eighth pass: the router's last markers (``eighth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -807,5 +808,15 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - +2.0 (sign-off)
      - 0
      - 13
+     - 48,405
+     - 6,313.5
+   * - 69
+     - rfp
+     - route fix on run 68's ECO database (strips off, the 8 nets of its 13 markers routed again), final, make signoff
+     - 0 (sign-off; the flow's final timing +2.4 at a register, +0.2 at a slice input)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 0
      - 48,405
      - 6,313.5

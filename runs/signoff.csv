@@ -12,7 +12,7 @@ rfp,power_mw,261.948
 rfp,setup_slack_ns,0
 rfp,synth_cells,40296
 rfp,timed_endpoints,42380
-rfp,wire_length_um,617182
+rfp,wire_length_um,617157
 rfp_slice,bench_rows_per_kcycle,966.9
 rfp_slice,cell_area_um2,3784.28
 rfp_slice,core_area_um2,16370.4

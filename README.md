@@ -15,43 +15,32 @@ SRAMs in all. The chip holds four units, one per HBM3E stack.
 of the run table): the eight banks in two rows of four, the registers of each
 bank's queue coloured in the channel beside its pins, other logic grey, the
 lane, grant and result logic in the north band. The routed top after its ECO
-(run 68) is in `runs/rfp_final.png`.*
+(run 68's cells, which run 69 kept) is in `runs/rfp_final.png`.*
 
-**Status: the slice is signed off; the unit is not, with routing its one
-open check.** The RTL is frozen (see the plan's RTL freeze section; three
-changes since, each with its reason). `make signoff` was run on the current
-commit's databases (the top's global and detailed route made in run 63 and
-its ECO in run 68, each with this commit's flow files and taken into the
-build folder) and ran to its end by itself: it found every stage up to date
-but the top's final stage and GDS, ran both `signoff run`s and the
-project's own measurements, and failed where the top fails. Its `signoff
-run` of `rfp_slice` ends **SIGNOFF PASS** with 27 checks passed: setup
-+3.9 ps and hold +1.9 ps, electrical, clocks, routing, DRC, LVS, power and
-IR drop among them. The top's ends **SIGNOFF OPEN** with 28 checks passed
-and one open, routing: the router left 13 markers, none of them a short.
-Setup is met at SS (0 ps at the scan lockup latches, which borrow time;
-+2.4 ps at the worst register in the flow's final timing), hold is met
-(+2.0 ps), and electrical, clocks, DRC, LVS, equivalence, gate-level
-simulation, crossings, power and IR drop pass. The unit's clock tree meets
-its limits (skew 77.7 ps at SS, insertion 463.2 ps); flat timing fails on
-setup (-48.3 ps) and meets hold. Every miss stands in `signoff/pending`
-with its figure. The figures below come from the current commit's
+**Status: both levels end SIGNOFF PASS in `signoff run`; the unit's own
+flat timing check fails.** The RTL is frozen (see the plan's RTL freeze
+section; three changes since, each with its reason). `make signoff` was run
+on the current commit's databases (the top's global and detailed route
+made in run 63, its ECO in run 68 and its route fix in run 69, each with
+this commit's flow files) and ran to its end by itself. Its `signoff run`
+of `rfp_slice` ends **SIGNOFF PASS** with 27 checks passed: setup +3.9 ps
+and hold +1.9 ps, electrical, clocks, routing, DRC, LVS, power and IR drop
+among them. The top's routing check passed for the first time: the new
+route fix stage took off the strips that the global route shuts beside the
+slices' edges (they hold no slice metal) and routed again the 8 nets of the
+router's last 13 markers, which left none. That run still ended SIGNOFF
+FAIL on the pending row for routing, which had nothing left under it; with
+the row removed, the top's whole `signoff run` ends **SIGNOFF PASS** with 29
+checks passed: setup at SS (0 ps at the scan lockup latches, which borrow
+time; +2.4 ps at the worst register in the flow's final timing), hold
+(+2.0 ps), routing, electrical, clocks, DRC (on the 173 of 864 windows that
+it drew), LVS, equivalence, gate-level simulation, crossings, power and IR
+drop. The unit's clock tree meets its limits (skew 77.7 ps at SS, insertion
+463.2 ps); flat timing fails on setup (-48.3 ps) and meets hold, so
+`make signoff` fails. The figures below come from the current commit's
 databases and the runs named in `runs/README.rst` (the slice's from run
-44, the top's from run 68); every figure that rests on the SRAM views is
+44, the top's from run 69); every figure that rests on the SRAM views is
 an estimate, because those views are typical only.
-
-**What the seventh pass found** (`runs/seventh_pass.rst`): timed on run
-64's wires, 205 of the top's 258 failing endpoints were reached from two
-probe-stage registers on the stage's latest clock leaf, and the same database
-estimated on its placement read the worst path 109 ps better than
-extracted (+73.2 against -35.8 ps), which is why the ECO's sizing met
-timing in its own view and not on the rerouted wires. Vt swaps chosen on
-the rerouted wires, which the slice already used and the top had never
-asked for, met the top's setup with 285 cells (run 68), moving and
-rerouting nothing. Scaling the ECO's estimates to the extraction (run 66)
-gained 6.5 ps and left 74 markers, and a clock gate on the probe stage's
-output registers (run 67) gained nothing at the clock tree; neither is in
-the design.
 
 ## Targets and measured results
 
@@ -59,35 +48,32 @@ the design.
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
 | setup at SS, slice | 0 ps | +3.9 ps in sign-off's timing; -19.2 ps in the flow's, whose extraction reads the input paths about 23 ps slower | run 44 |
-| setup at SS, top | 0 ps | met: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +2.4 ps at the worst register and +0.2 ps at the worst slice input, after 285 Vt swaps (-35.8 ps before them) | run 68 |
-| hold at FF and SS | 0 ps | slice +1.9 ps, top +2.0 ps, both in sign-off's timing; flat +2.0 ps at FF | runs 44, 68 |
+| setup at SS, top | 0 ps | met: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +2.4 ps at the worst register and +0.2 ps at the worst slice input, after 285 Vt swaps (-35.8 ps before them) | runs 68, 69 |
+| hold at FF and SS | 0 ps | slice +1.9 ps, top +2.0 ps, both in sign-off's timing; flat +2.0 ps at FF | runs 44, 69 |
 | slice port skew | 44.4 ps | 25.9 ps at SS (sign-off clocks check) | run 44 |
-| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +54.0 ps, output +156.5 ps at the routed top (the flow's final timing) | run 68 |
-| clock insertion | at most 595 ps | unit 463.2 ps at SS and 276.9 ps at FF, flat; slice alone 270.3 ps | runs 44, 68 |
-| clock skew | at most 100 ps | unit 77.7 ps at SS and 52.8 ps at FF, flat; slice alone 50.3 ps | runs 44, 68 |
-| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top within 60 ps at every register clock pin (sign-off clocks check) | runs 44, 68 |
-| SLVT share | at most 28% per level | slice 10.75%, top 0.90% | runs 44, 68 |
-| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.93% with the slices as macros | runs 44, 68 |
+| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +53.9 ps, output +156.5 ps at the routed top (the flow's final timing) | run 69 |
+| clock insertion | at most 595 ps | unit 463.2 ps at SS and 276.9 ps at FF, flat; slice alone 270.3 ps | runs 44, 69 |
+| clock skew | at most 100 ps | unit 77.7 ps at SS and 52.8 ps at FF, flat; slice alone 50.3 ps | runs 44, 69 |
+| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top within 60 ps at every register clock pin (sign-off clocks check) | runs 44, 69 |
+| SLVT share | at most 28% per level | slice 10.75%, top 0.90% | runs 44, 69 |
+| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.93% with the slices as macros | runs 44, 69 |
 | slice outline | 1.4:1 at 53% | 152.28 x 109.35 um (1.39:1) | run 23 |
 | channels between slices | at most 10 um | 9.72 um and 9.99 um | run 36 |
-| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | runs 44, 68 |
-| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | runs 44, 68 |
-| DRC and LVS | no marker beyond a stock block's | slice both pass; top DRC passes (the deck's judged rules, on the 173 of 864 windows that it ran) and LVS passes; the router left 13 markers, none a short | runs 44, 68 |
-| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,405, 170,801 in all | runs 44, 68 |
+| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | runs 44, 69 |
+| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | runs 44, 69 |
+| DRC and LVS | no marker beyond a stock block's | slice both pass; top DRC passes (the deck's judged rules, on the 173 of 864 windows that it ran), LVS passes, and the router left no marker after the route fix | runs 44, 69 |
+| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,405, 170,801 in all | runs 44, 69 |
 | throughput | 950 rows per 1,000 cycles (900 at depth 4) | 966.9 at the built depth 4, 999.8 at depth 8 (model 966.1 and 999.9) | bench, throughput script |
 | latency | at most 16 cycles | 10 cycles | bench |
 | bench, coverage, mutants | signoff bars | pass at both levels; coverage 100% of lines and branches, mutants 90% (control 85%) at both | `make ci` |
-| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 261.9 mW for the unit (estimates) | runs 44, 68 |
+| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 261.9 mW for the unit (estimates) | runs 44, 69 |
 | scan | 8 core chains and 1 APB chain | flush passes on both levels' final netlists (9 chains, 5,037 cycles at the top) | scan flush check |
 | four-state reset | no control output unknown | 0 unknown samples | reset check |
 
 ## Open work
 
-* Top routing: 13 router markers after the ECO (runs 64 and 68, the same
-  route), none a short: M6 spacings to the strip shut beside slice 1's
-  west edge, and M4 spacing and end-of-line markers at the low sideband
-  SRAM's pin edge. The top's DRC passes on the windows that the sign-off
-  command drew (173 of 864); the rest of the die was not run.
+* The top's DRC passes on the windows that the sign-off command drew (173
+  of 864); the rest of the die was not run.
 * The top's setup is met by 285 Vt swaps on the final wires, with a few ps
   left (+2.4 ps at the worst register, +0.2 ps at the worst slice input,
   in the flow's final timing). The ECO's sizing is judged on placement
@@ -99,8 +85,8 @@ the design.
   was not traced. The global route's slew repair takes about 70 minutes
   at the top: the resizer reroutes the dirty nets globally, with the
   router's congestion passes over the whole grid, for each repeater.
-* Flat timing reads a request lane into slice 2 at -48.3 ps (run 68) on
-  1,700 endpoints, where sign-off's timing on the slice's view meets setup.
+* Flat timing reads a request lane into slice 2 at -48.3 ps (run 69) on
+  1,694 endpoints, where sign-off's timing on the slice's view meets setup.
   The view's setup at a pin is a single value, taken with no input slew;
   that is the likely part of the gap, not traced further.
 
@@ -117,7 +103,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Python 3.11 with pytest. Only
 | `make ci` | the landing checks, also run by `.ci/run`: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), the model's tests, the slice through global placement with the floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` |
 | `make` | every level from synthesis to GDS |
 | `make signoff` | builds the slice, then runs its `signoff run` and measurement scripts while the top builds, then the top's and the unit's; hours long, outside CI, and failing today where the status says |
-| `make rfp_slice-place`, `make rfp-place` | one level up to a stage (`synth`, `floorplan`, `gplace`, `stitch`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`) |
+| `make rfp_slice-place`, `make rfp-place` | one level up to a stage (`synth`, `floorplan`, `gplace`, `stitch`, `place`, `cts`, `grt`, `route`, `eco`, `fix`, `final`, `gds`) |
 | `python3 tests/throughput.py` | the workload from the RTL at queue depths 4 and 8, beside the cycle model |
 | `python3 model/rfp_model.py --help` | the reference model: hash, throughput, latency, directed vectors |
 
