@@ -140,7 +140,7 @@ SLICE_VIEWS ?= final
 SLICE_VIEW_INPUTS = build/rfp_slice/$(SLICE_VIEWS).odb $(if $(filter final,$(SLICE_VIEWS)),build/rfp_slice/final.spef)
 rfp_slice-abstract: rfp_slice-$(SLICE_VIEWS)
 	$(STAMP) --stamp build/rfp_slice/abstract.stamp --log build/rfp_slice/abstract.log \
-	  --inputs $(SLICE_VIEW_INPUTS) $(SDC_rfp_slice) $(FLOW_COMMON) flow/settings/rfp_slice.tcl flow/abstract.tcl \
+	  --inputs $(SLICE_VIEW_INPUTS) $(SDC_rfp_slice) $(FLOW_COMMON) flow/settings/rfp_slice.tcl flow/abstract.tcl flow/view_checks.tcl \
 	  --outputs build/rfp_slice/rfp_slice.lef build/rfp_slice/rfp_slice_SS.lib build/rfp_slice/rfp_slice_FF.lib build/rfp_slice/rfp_slice_TT.lib \
     build/rfp_slice/rfp_slice_clock_SS.txt build/rfp_slice/rfp_slice_clock_FF.txt build/rfp_slice/rfp_slice_clock_TT.txt \
 	  -- sh -c 'for corner in SS FF TT; do env LEVEL=rfp_slice OUT=build/rfp_slice SDC=$(SDC_rfp_slice) CORNER=$$corner VIEW_STAGE=$(SLICE_VIEWS) $(OPENROAD) flow/abstract.tcl || exit 1; done'

@@ -544,9 +544,13 @@ ports included. ``scan_en`` is held at 0 by case analysis in ``func`` and at 1
 in ``shift``. The top's SDCs set the standard cells' 320 ps slew limit on the
 design, since the slice's timing views carry none on its pins; without it the
 slices' input pins were never checked (177 over 320 ps on run 53's routed
-top). The views' setup times at those pins are single values taken with the
-slice's own port driver, so a slow pin also costs time inside the slice that
-only the flat timing shows.
+top). The views' setup and hold values at those pins are tables over the
+pin's input slew (0, 160 and 320 ps), which the abstract stage times on the
+extracted slice: the timing model's own single values, taken with no input
+slew, fell 13 to 32 ps short of the slice's timing of the same paths, and a
+slow pin costs its first gate more (the run records, eighth pass). The
+model's output arcs are kept, one for the latest and the earliest arrival
+alike, so hold from the slices' outputs is judged by the flat timing.
 
 Stage budgets
 ~~~~~~~~~~~~~

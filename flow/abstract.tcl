@@ -36,6 +36,15 @@ puts $insertion [format "clock_insertion_mean_ps %.1f" [expr {$sum / [llength $r
 close $insertion
 
 write_timing_model -library_name rfp_slice_$corner -cell_name rfp_slice $out/rfp_slice_$corner.lib
+
+# The inputs' setup and hold values, timed on the slice and written over the
+# model's, at input slews (ps) from none to the top's slew limit; at the top,
+# 90% of the slices' input pins had up to 163 ps and the slowest 303 ps (run 68).
+source flow/view_checks.tcl
+set view_check_slews {0 160 320}
+set values [measure_view_checks clk $view_check_slews]
+set patched [patch_view_checks $out/rfp_slice_$corner.lib $values $view_check_slews]
+puts "view checks: $patched setup and hold values at $corner, over input slews of $view_check_slews ps"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/rfp_slice.lef
 }

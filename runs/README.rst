@@ -24,7 +24,7 @@ The records below explain the runs that changed the plan or the flow:
 * Fifth pass: the counters, the slice pins' slew and the ECO's estimates (``fifth_pass.rst``)
 * Sixth pass: the routed ECO on run 58, and the lanes' global routes (``sixth_pass.rst``)
 * Seventh pass: the top's last setup misses, and Vt swaps (``seventh_pass.rst``)
-* Eighth pass: the router's last markers (``eighth_pass.rst``)
+* Eighth pass: the router's last markers, and the slice views' check values (``eighth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -820,3 +820,23 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 0
      - 48,405
      - 6,313.5
+   * - 70
+     - rfp
+     - run 69's final database timed in the flow's session with the slice's views from the new abstract stage (measured setup and hold tables), no change to the layout
+     - -50.9 (89 endpoints at or under zero; flat timing -48.3 on the same path)
+     - -
+     - met at FF and SS
+     - -
+     - -
+     - 48,405
+     - 6,313.5
+   * - 71
+     - rfp
+     - floorplan to grt on the slice's measured views (scratch folder, this commit's flow files; detailed route under way)
+     - -8.6 at grt (from a slice output; slice inputs +1.2, clk +3.0)
+     - -8.6 at grt
+     - 0.0 at grt
+     - 0
+     - -
+     - 48,203 at grt
+     - 6,276.8 at grt

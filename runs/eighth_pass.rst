@@ -1,7 +1,8 @@
-Eighth pass: the router's last markers
-======================================
+Eighth pass: the router's last markers, and the slice views' check values
+=========================================================================
 
-Run 69 of the run table.
+Runs 69 to 71 of the run table, and sessions timed on the slice's run 44
+database and the top's run 69 database.
 
 Run 69: the route fix stage
 ---------------------------
@@ -60,3 +61,131 @@ left under it; with the row removed, the top's whole ``signoff run`` ended
 lockups, hold +2.0 ps, routing, DRC (the 173 of 864 windows that it drew),
 LVS, electrical, clocks, power 261.9 mW and IR drop among them. Flat timing still fails: -48.3 ps at SS in
 func on 1,694 endpoints, hold met (+2.0 ps at FF).
+
+Trial 70: where the flat timing's 48 ps go
+------------------------------------------
+
+The worst flat path, from ``u_dispatch.req_pos[96]`` into slice 2's queue
+entry ``g_bank[5].u_queue.g_entry[0].stored[6]``, reaches the slice's pin
+``req_pos[96]`` at 825.9 ps with 230.0 ps of slew, in the flat timing and in
+the view-based timing alike. After the pin the two part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - flat timing
+     - view-based timing (run 44's SS view)
+   * - clock at the slice's clock pin
+     - 194.4 ps
+     - 194.4 ps
+   * - inside the slice: data path, capture clock, setup
+     - 442.5 ps, 185.7 ps, 23.0 ps
+     - one setup value at the pin: 222.8 ps
+   * - slack
+     - -48.3 ps
+     - +8.7 ps
+
+In the slice alone (run 44's final netlist and SPEF at SS, its func SDC
+without the port driver, the input launched at the clock edge), the same
+path takes 412.3 ps with no input slew and 442.6 ps with 230 ps: **30.3 ps**
+of the gap is the input slew, which a single value cannot carry. Its
+capture clock reads 183.2 ps there (185.7 ps in the flat timing, where the
+clock pin has 16.7 ps of slew): 2.5 ps. At no input slew the path needs
+412.3 + 23.0 - 183.2 = 252.1 ps at the pin, and the view gives 222.8 ps:
+the model's value itself is **29.3 ps** short.
+
+The model's values against the slice's own timing, over every input that
+has a check (438, rise and fall), with no input slew, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write_timing_model's value against the slice's own timing
+     - least
+     - median
+     - most
+   * - setup, under by
+     - 13.1 ps
+     - 27.1 ps
+     - 31.8 ps
+   * - hold, under by
+     - 13.6 ps
+     - 18.4 ps
+     - 22.7 ps
+   * - output delay at 11.52 fF, latest arrival over the model's value
+     - 2.0 ps
+     - 4.1 ps
+     - 10.0 ps
+   * - output delay at 11.52 fF, earliest arrival under the model's value
+     - 43.3 ps
+     - 48.0 ps
+     - 56.6 ps
+
+At FF, the corner of the top's hold check, the same comparison gives
+setup values 7.8 to 21.9 ps under (median 15.9), hold 8.1 to 16.2 ps under
+(median 10.7), and the earliest output arrivals 22.1 to 29.0 ps under the
+model's value. So the views were optimistic for the top's setup and hold at the slice's
+inputs, and for its hold from the slice's outputs (one output arc serves
+both the latest and the earliest arrival). The shortfall grows with the
+path: for eight inputs sampled it is about 10 ps plus 4.7% of the data
+path. Its cause inside ``write_timing_model`` was not found (the tool's
+source is not on this machine). A second session that wrote the model
+before any timing query gave output delays 14.7 ps lower than the
+abstract stage's (``wr_done``: 332.4 ps against 347.1 ps at 1.44 fF),
+with the same check values; the abstract stage's session is the one the
+flow uses.
+
+The abstract stage now times the inputs' checks itself and writes them over
+the model's: each input is launched at the clock edge with no input delay,
+and its setup value is the worst over its paths of data arrival less the
+capture clock's arrival plus the register's setup time (hold: the clock's
+arrival plus the hold time less the data's earliest arrival), with no
+uncertainty, since the top adds its own. This is done at input slews of 0,
+160 and 320 ps (the top's slew limit; 90% of the slices' input pins had up
+to 163 ps in run 68, the slowest 303 ps), and each scalar value becomes a
+table over the input's transition. For ``req_pos[96]`` at SS, data rising:
+setup 252.1, 277.6 and 288.6 ps, hold 54.1, 31.1 and 21.6 ps. The stage
+takes about 4.5 minutes a corner more at SS and 6 at FF. A test of the
+Liberty patch on a small model runs in CI, and was seen to fail on a
+patch that kept the model's values and on one that let an untimed check
+through.
+
+The top's run 69 database timed with those views (the flow's session, both
+corners, run 69's final SPEF) against run 44's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 69's top, func
+     - run 44's views
+     - the measured check values
+   * - setup at SS
+     - 0.0 ps (scan lockups), 9 endpoints at or under zero
+     - -50.9 ps at ``u_slice2/req_pos[96]``, 89 endpoints at or under zero
+   * - hold at FF and SS
+     - met
+     - met
+   * - flat timing of the same path
+     - -48.3 ps
+     - -48.3 ps
+
+The view-based timing now reads the worst flat path within 2.6 ps, on the
+safe side. With these views the top's layout misses setup, so the top is
+built again from its floorplan (run 71), since every stage of it reads the
+views. The outputs' single arc is left as the model writes it: its latest
+arrival is within 10 ps, and the earliest arrival's 43 to 57 ps at SS (22 to 29 ps at FF) is time the
+top's hold check does not see. Flat timing, which meets hold in every mode
+and corner (+2.0 ps at FF), is the check that covers it.
+
+Run 71: the top from its floorplan on the new views
+---------------------------------------------------
+
+Run 71 builds the top again from its floorplan in a scratch folder, at 8
+threads, with this pass's flow files and the slice's views from the new
+abstract stage; the slice's own stages were up to date and were not run.
+Its clock tree read -2.4 ps at SS (a slice output into the retire window;
+slice inputs +1.8 ps), against run 58's 0.0 ps on the old views, and its
+global route -8.6 ps (slice outputs; slice inputs +1.2 ps, the clk class
++3.0 ps) with no overflow, against run 63's -22.0 ps. Its later stages are
+in the run table as far as they have gone.

@@ -16,9 +16,10 @@ function_checks() {
   step slice_function signoff run signoff/rfp_slice.toml --only lock,design,bench,coverage,mutants --out "$out/slice_function"
 }
 
-# model of the specification
+# model of the specification, and the slice view writer's Liberty patch
 model_checks() {
   step model python3 -m pytest -q model/test_rfp_model.py
+  step view_checks tclsh tests/view_checks_test.tcl
 }
 
 # the slice through global placement, then its floorplan and early checks

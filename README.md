@@ -17,30 +17,46 @@ bank's queue coloured in the channel beside its pins, other logic grey, the
 lane, grant and result logic in the north band. The routed top after its ECO
 (run 68's cells, which run 69 kept) is in `runs/rfp_final.png`.*
 
-**Status: both levels end SIGNOFF PASS in `signoff run`; the unit's own
-flat timing check fails.** The RTL is frozen (see the plan's RTL freeze
-section; three changes since, each with its reason). `make signoff` was run
-on the current commit's databases (the top's global and detailed route
-made in run 63, its ECO in run 68 and its route fix in run 69, each with
-this commit's flow files) and ran to its end by itself. Its `signoff run`
-of `rfp_slice` ends **SIGNOFF PASS** with 27 checks passed: setup +3.9 ps
-and hold +1.9 ps, electrical, clocks, routing, DRC, LVS, power and IR drop
-among them. The top's routing check passed for the first time: the new
-route fix stage took off the strips that the global route shuts beside the
-slices' edges (they hold no slice metal) and routed again the 8 nets of the
-router's last 13 markers, which left none. That run still ended SIGNOFF
-FAIL on the pending row for routing, which had nothing left under it; with
-the row removed, the top's whole `signoff run` ends **SIGNOFF PASS** with 29
-checks passed: setup at SS (0 ps at the scan lockup latches, which borrow
-time; +2.4 ps at the worst register in the flow's final timing), hold
-(+2.0 ps), routing, electrical, clocks, DRC (on the 173 of 864 windows that
-it drew), LVS, equivalence, gate-level simulation, crossings, power and IR
-drop. The unit's clock tree meets its limits (skew 77.7 ps at SS, insertion
-463.2 ps); flat timing fails on setup (-48.3 ps) and meets hold, so
-`make signoff` fails. The figures below come from the current commit's
-databases and the runs named in `runs/README.rst` (the slice's from run
-44, the top's from run 69); every figure that rests on the SRAM views is
-an estimate, because those views are typical only.
+**Status: not signed off.** Both levels ended SIGNOFF PASS in `signoff
+run` on commit 44ee100's databases, but the top's pass rests on slice
+timing views that this commit shows were optimistic, and the unit's own
+flat timing check fails. The RTL is frozen (see the plan's RTL freeze
+section; three changes since, each with its reason).
+
+* On commit 44ee100, `make signoff` ran to its end on that commit's
+  databases (the top's route from run 63, its ECO from run 68 and its new
+  route fix from run 69). `rfp_slice` ends **SIGNOFF PASS** with 27 checks
+  passed (setup +3.9 ps, hold +1.9 ps). The top's routing check passed for
+  the first time: the route fix stage took off the strips that the global
+  route shuts beside the slices' edges, which hold no slice metal, and
+  routed again the 8 nets of the router's last 13 markers, which left
+  none. With the emptied pending row for routing removed, the top's whole
+  `signoff run` ends **SIGNOFF PASS** with 29 checks passed: setup 0 ps at
+  SS (scan lockup latches, which borrow time), hold +2.0 ps, routing,
+  electrical, clocks, DRC on the 173 of 864 windows that it drew, LVS,
+  equivalence, gate-level simulation, crossings, power and IR drop. Flat
+  timing fails on setup (-48.3 ps) and meets hold, so `make signoff`
+  fails.
+* The flat miss is traced (`runs/eighth_pass.rst`). On the worst path,
+  30.3 ps come from the 230 ps slew at the slice's pin, which a single
+  setup value cannot carry, and 29.3 ps from the value itself:
+  `write_timing_model` put each input's setup 13 to 32 ps and its hold 14
+  to 23 ps under the slice's own timing of the same paths at SS (8 to 22
+  and 8 to 16 ps at FF). This commit's
+  abstract stage times every input's setup and hold on the extracted slice
+  at input slews of 0, 160 and 320 ps and writes them over the model's as
+  tables over the input's transition.
+* Timed with those views, run 69's top misses setup by 50.9 ps at SS on
+  89 endpoints (the flow's session, not a `signoff run`), against flat
+  timing's 48.3 ps on the same path; hold stays met. Every stage of the
+  top reads the views, so the top is being built again from its
+  floorplan (run 71, in the run table as far as it has gone).
+
+The figures below come from commit 44ee100's databases (the slice's from
+run 44, the top's from run 69), built with the old views; the build folder
+is behind this commit, whose views start the top again. Every figure that
+rests on the SRAM views is an estimate, because those views are typical
+only.
 
 ## Targets and measured results
 
@@ -48,7 +64,7 @@ an estimate, because those views are typical only.
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
 | setup at SS, slice | 0 ps | +3.9 ps in sign-off's timing; -19.2 ps in the flow's, whose extraction reads the input paths about 23 ps slower | run 44 |
-| setup at SS, top | 0 ps | met: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +2.4 ps at the worst register and +0.2 ps at the worst slice input, after 285 Vt swaps (-35.8 ps before them) | runs 68, 69 |
+| setup at SS, top | 0 ps | met: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +2.4 ps at the worst register and +0.2 ps at the worst slice input, after 285 Vt swaps (-35.8 ps before them), all on the old slice views; with this commit's views the same layout reads -50.9 ps (the flow's session) | runs 68, 69 |
 | hold at FF and SS | 0 ps | slice +1.9 ps, top +2.0 ps, both in sign-off's timing; flat +2.0 ps at FF | runs 44, 69 |
 | slice port skew | 44.4 ps | 25.9 ps at SS (sign-off clocks check) | run 44 |
 | port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +53.9 ps, output +156.5 ps at the routed top (the flow's final timing) | run 69 |
@@ -74,7 +90,7 @@ an estimate, because those views are typical only.
 
 * The top's DRC passes on the windows that the sign-off command drew (173
   of 864); the rest of the die was not run.
-* The top's setup is met by 285 Vt swaps on the final wires, with a few ps
+* On the old slice views, the top's setup was met by 285 Vt swaps on the final wires, with a few ps
   left (+2.4 ps at the worst register, +0.2 ps at the worst slice input,
   in the flow's final timing). The ECO's sizing is judged on placement
   estimates of the nets that it touches, which read run 64's worst path
@@ -85,22 +101,31 @@ an estimate, because those views are typical only.
   was not traced. The global route's slew repair takes about 70 minutes
   at the top: the resizer reroutes the dirty nets globally, with the
   router's congestion passes over the whole grid, for each repeater.
+* The top on the measured slice views: run 69's layout misses setup by
+  50.9 ps with them, and run 71 builds the top again from its floorplan.
+  Until it is signed off on them, the unit is not.
 * Flat timing reads a request lane into slice 2 at -48.3 ps (run 69) on
-  1,694 endpoints, where sign-off's timing on the slice's view meets setup.
-  The view's setup at a pin is a single value, taken with no input slew;
-  that is the likely part of the gap, not traced further.
+  1,694 endpoints. Traced: 30.3 ps of input slew and 29.3 ps of
+  `write_timing_model`'s setup value, which the new views take out; the
+  view-based timing now reads that path at -50.9 ps.
+* The slice's output arcs are left as `write_timing_model` writes them: one
+  arc for both the latest and the earliest arrival, so the top's hold
+  check reads the slice's outputs 43 to 57 ps later than they can change
+  at SS (22 to 29 ps at FF, the hold corner). Flat timing, which meets hold in every mode and corner (+2.0 ps
+  at FF), is the check that covers those paths. Why the model's values
+  fall short was not found: the tool's source is not on this machine.
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off,
 read with `signoff help`), OpenROAD and OpenSTA, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
+Verilator, Icarus Verilog, KLayout, Tcl (`tclsh`), the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, and Python 3.11 with pytest. Only
 `SIGNOFF PASS` from `signoff run` is sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), the model's tests, the slice through global placement with the floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` |
+| `make ci` | the landing checks, also run by `.ci/run`: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), the model's tests, the view writer's patch test, the slice through global placement with the floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` |
 | `make` | every level from synthesis to GDS |
 | `make signoff` | builds the slice, then runs its `signoff run` and measurement scripts while the top builds, then the top's and the unit's; hours long, outside CI, and failing today where the status says |
 | `make rfp_slice-place`, `make rfp-place` | one level up to a stage (`synth`, `floorplan`, `gplace`, `stitch`, `place`, `cts`, `grt`, `route`, `eco`, `fix`, `final`, `gds`) |
@@ -121,7 +146,7 @@ only when the content of its inputs changes.
 | `rtl/` | the SystemVerilog RTL, one module per file; `rtl/sim/` holds the simulation models of the two SRAM macros |
 | `tb/` | the self-checking top-level testbench and its test plan |
 | `model/` | the Python reference model and its tests |
-| `tests/` | directed vectors from the model (`tests/cases/`) and the throughput script |
+| `tests/` | directed vectors from the model (`tests/cases/`), the throughput script and the test of the slice view writer's Liberty patch |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their settings |
 | `checks/` | the project's own measurements: floorplan and scan structure, scan flush, SLVT share, utilization, clock tree, flat timing, four-state reset |
