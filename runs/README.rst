@@ -832,11 +832,11 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 6,313.5
    * - 71
      - rfp
-     - floorplan to grt on the slice's measured views (scratch folder, this commit's flow files; detailed route under way)
-     - -8.6 at grt (from a slice output; slice inputs +1.2, clk +3.0)
-     - -8.6 at grt
-     - 0.0 at grt
+     - floorplan to route on the slice's measured views (scratch folder, this commit's flow files; its ECO under way)
+     - -67.4 extracted after route (-8.6 at grt, -2.4 at cts)
+     - -9,034 extracted after route
+     - +2.5 extracted after route
      - 0
-     - -
-     - 48,203 at grt
-     - 6,276.8 at grt
+     - 2 after route
+     - 48,203
+     - 6,276.8

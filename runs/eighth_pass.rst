@@ -171,7 +171,11 @@ corners, run 69's final SPEF) against run 44's:
      - -48.3 ps
 
 The view-based timing now reads the worst flat path within 2.6 ps, on the
-safe side. With these views the top's layout misses setup, so the top is
+safe side. Over the 80 slice input pins that this session read within
+30 ps of failing, the view's slack at the pin lay from 2.8 ps under to
+2.0 ps over the flat timing's worst path through it (median +0.1 ps); the
+few ps left are the clock pin's slew and the tables' interpolation, and
+flat timing still judges them. With these views the top's layout misses setup, so the top is
 built again from its floorplan (run 71), since every stage of it reads the
 views. The outputs' single arc is left as the model writes it: its latest
 arrival is within 10 ps, and the earliest arrival's 43 to 57 ps at SS (22 to 29 ps at FF) is time the
@@ -187,5 +191,21 @@ abstract stage; the slice's own stages were up to date and were not run.
 Its clock tree read -2.4 ps at SS (a slice output into the retire window;
 slice inputs +1.8 ps), against run 58's 0.0 ps on the old views, and its
 global route -8.6 ps (slice outputs; slice inputs +1.2 ps, the clk class
-+3.0 ps) with no overflow, against run 63's -22.0 ps. Its later stages are
-in the run table as far as they have gone.
++3.0 ps) with no overflow, against run 63's -22.0 ps. Its detailed route
+took 20 passes to 2 markers (run 63: 5). Extracted, before its ECO, it reads
+-67.4 ps at SS (run 63's route: -77.1 ps), by class:
+
+.. code-block:: text
+
+   worst setup slack at SS by class
+     input       50.7 ps
+     output      103.8 ps
+     clk         -67.4 ps
+     sram_write  -34.1 ps
+     to_slice    -36.6 ps
+     from_slice  -61.3 ps
+   hold: +2.5 ps at FF, +11.0 ps at SS; 14 slew misses
+
+The worst endpoints are in the retire window: its empty flag (-67.4 ps,
+the clk class) and its entries' hit and done registers, fed from the
+slices' result outputs (-61.3 ps). Its later stages are in the run table as far as they have gone.

@@ -108,8 +108,10 @@ only.
   1,694 endpoints. Traced: 30.3 ps of input slew and 29.3 ps of
   `write_timing_model`'s setup value, which the new views take out; the
   view-based timing now reads that path at -50.9 ps.
-* The slice's output arcs are left as `write_timing_model` writes them: one
-  arc for both the latest and the earliest arrival, so the top's hold
+* The slice's output arcs are left as `write_timing_model` writes them. Their
+  latest arrival comes 2 to 10 ps after the model's value at SS, which the
+  top's setup from the slices does not see; and one arc serves both the
+  latest and the earliest arrival, so the top's hold
   check reads the slice's outputs 43 to 57 ps later than they can change
   at SS (22 to 29 ps at FF, the hold corner). Flat timing, which meets hold in every mode and corner (+2.0 ps
   at FF), is the check that covers those paths. Why the model's values
