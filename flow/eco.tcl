@@ -186,6 +186,14 @@ proc repair_and_reroute {round} {
       if {$changes == 0} break
     }
     puts "eco: round $round, slice branch: $added delay buffers added, $removed taken out"
+    # A net destroyed with its buffer leaves the estimate behind: run 71's
+    # repair_design stopped on EST-0104 (inconsistent parasitics state)
+    # after one delay buffer was taken out. The touched nets are estimated
+    # again and the extracted wires read back over them.
+    if {$removed > 0 && [info exists eco_touched_nets] && $eco_touched_nets eq "placement"} {
+      estimate_parasitics -placement
+      foreach corner {SS FF} { read_spef -corner $corner $::eco_spef }
+    }
   }
 
   # Slew misses on the extracted wires are mended by sizing and buffering

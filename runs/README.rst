@@ -832,7 +832,7 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 6,313.5
    * - 71
      - rfp
-     - floorplan to route on the slice's measured views (scratch folder, this commit's flow files; its ECO under way)
+     - floorplan to route on the slice's measured views (scratch folder, this commit's flow files); its first ECO stopped on EST-0104 after taking out a slice-branch delay buffer, and the ECO with the stage mended is under way
      - -67.4 extracted after route (-8.6 at grt, -2.4 at cts)
      - -9,034 extracted after route
      - +2.5 extracted after route

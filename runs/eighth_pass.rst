@@ -208,4 +208,24 @@ took 20 passes to 2 markers (run 63: 5). Extracted, before its ECO, it reads
 
 The worst endpoints are in the retire window: its empty flag (-67.4 ps,
 the clk class) and its entries' hit and done registers, fed from the
-slices' result outputs (-61.3 ps). Its later stages are in the run table as far as they have gone.
+slices' result outputs (-61.3 ps).
+
+Its first ECO stopped six minutes in. Balancing the slice branch against
+the top's tree, it took out one delay buffer ahead of slice 1's pin (the
+first time a round took one out since the touched nets are estimated on
+their placement), and the slew repair after it stopped:
+
+.. code-block:: text
+
+   eco: slice_pin_delay_617154 taken out ahead of slice_clock_u_slice117144
+   eco: slice pins 217.7 201.6 208.8 208.9 ps against 207.0 ps
+   eco: round 1, slice branch: 0 delay buffers added, 1 taken out
+   [ERROR EST-0104] inconsistent parasitics state
+
+The buffer's net was destroyed under the estimate made for the round. The
+ECO stage now estimates the nets on their placement again and reads the
+extracted wires back over them when a buffer was taken out; run 71's ECO,
+started again with it, went past that point (1 slew miss left after the
+slew repair, 271 cells new, resized or moved) and was rerouting when this
+was written. Its later stages are in the run table as far as they have
+gone.

@@ -50,7 +50,10 @@ section; three changes since, each with its reason).
   89 endpoints (the flow's session, not a `signoff run`), against flat
   timing's 48.3 ps on the same path; hold stays met. Every stage of the
   top reads the views, so the top is being built again from its
-  floorplan (run 71, in the run table as far as it has gone).
+  floorplan (run 71, in the run table as far as it has gone). Its first
+  ECO stopped on EST-0104 after taking out a slice-branch delay buffer, a
+  case no earlier run had met; the ECO stage now estimates the touched nets
+  again after such a change, and run 71's ECO went past that point.
 
 The figures below come from commit 44ee100's databases (the slice's from
 run 44, the top's from run 69), built with the old views; the build folder
