@@ -105,9 +105,9 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_r
 # the router's last markers, mended by routing their nets again
 %-fix: %-eco
 	$(STAMP) --stamp build/$*/fix.stamp --log build/$*/fix.log \
-	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(FLOW_COMMON) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/route_fix.tcl \
+	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(FLOW_COMMON) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/route_fix.tcl flow/route_fix.py \
 	  --outputs build/$*/fix.odb build/$*/fix_drc.rpt \
-	  -- env LEVEL=$* OUT=build/$* $(OPENROAD) flow/route_fix.tcl
+	  -- python3 flow/route_fix.py --level $* --out build/$*
 
 %-final: %-fix
 	$(STAMP) --stamp build/$*/final.stamp --log build/$*/final.log \

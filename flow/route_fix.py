@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Route fix stage: runs flow/route_fix.tcl once a round, each in its own process.
+
+Round 1 starts from the ECO's routed database and the router's last report;
+each further round starts from the last round's database and report, while
+markers on signal or clock nets stand, up to --rounds. When the router stops
+on a pin without an access point (DRT-1231), the round runs again from its
+own start with that pin's net routed again whole, for at most --retries
+pins a round and never twice for one pin. Everything the rounds print goes to
+this script's standard output, the stage log.
+"""
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+NO_ACCESS = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
+MARKER = re.compile(r"^\s*violation type:", re.MULTILINE)
+
+
+def markers(path):
+    with open(path) as handle:
+        return len(MARKER.findall(handle.read()))
+
+
+def run_round(level, out, number, start, report, retries):
+    """Runs one round until it ends or fails for another reason; returns its output."""
+    pins_file = os.path.join(out, "fix_pins.txt")
+    pins = []
+    while True:
+        with open(pins_file, "w") as handle:
+            handle.write("".join(pin + "\n" for pin in pins))
+        env = dict(os.environ, LEVEL=level, OUT=out, FIX_IN=start, FIX_MARKERS=report,
+                   FIX_ROUND=str(number), FIX_PINS=pins_file)
+        lines = []
+        with subprocess.Popen(["openroad", "-no_init", "-exit", "flow/route_fix.tcl"], env=env,
+                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as child:
+            for line in child.stdout:
+                sys.stdout.write(line)
+                sys.stdout.flush()
+                lines.append(line)
+        output = "".join(lines)
+        if child.returncode == 0:
+            return output
+        found = NO_ACCESS.search(output)
+        if not found:
+            sys.exit(f"route fix: round {number} failed with exit code {child.returncode}")
+        pin = found.group(1)
+        if pin in pins:
+            sys.exit(f"route fix: round {number}: {pin} without access point again")
+        if len(pins) >= retries:
+            sys.exit(f"route fix: round {number}: more than {retries} pins without access point")
+        pins.append(pin)
+        print(f"route fix: round {number} stopped on {pin} without access point; "
+              f"run again with its net routed whole", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--out", required=True)
+    # Run 71: a second round, on the 17 nets of the first round's 11 markers,
+    # read 232 markers after its first pass and 26 after its sixth, so one
+    # round is the default.
+    parser.add_argument("--rounds", type=int, default=1)
+    parser.add_argument("--retries", type=int, default=8)
+    args = parser.parse_args()
+
+    fix_odb = os.path.join(args.out, "fix.odb")
+    fix_report = os.path.join(args.out, "fix_drc.rpt")
+    start_odb = os.path.join(args.out, "fix_start.odb")
+    start_report = os.path.join(args.out, "fix_start_drc.rpt")
+    start, report = os.path.join(args.out, "eco.odb"), os.path.join(args.out, "eco_drc.rpt")
+    for path in (fix_odb, fix_report):
+        if os.path.exists(path):
+            os.remove(path)
+    for number in range(1, args.rounds + 1):
+        output = run_round(args.level, args.out, number, start, report, args.retries)
+        if not os.path.isfile(fix_odb) or not os.path.isfile(fix_report):
+            sys.exit(f"route fix: round {number} wrote no database or report")
+        left = markers(fix_report)
+        if left == 0 or "nothing routed" in output or "no signal or clock net" in output:
+            break
+        if number < args.rounds:
+            # the next round starts from this one's result
+            shutil.copyfile(fix_odb, start_odb)
+            shutil.copyfile(fix_report, start_report)
+            start, report = start_odb, start_report
+    for path in (start_odb, start_report, os.path.join(args.out, "fix_pins.txt")):
+        if os.path.exists(path):
+            os.remove(path)
+    print(f"route fix: {markers(fix_report)} markers left")
+
+
+if __name__ == "__main__":
+    main()
