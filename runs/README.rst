@@ -25,6 +25,7 @@ The records below explain the runs that changed the plan or the flow:
 * Sixth pass: the routed ECO on run 58, and the lanes' global routes (``sixth_pass.rst``)
 * Seventh pass: the top's last setup misses, and Vt swaps (``seventh_pass.rst``)
 * Eighth pass: the router's last markers, and the slice views' check values (``eighth_pass.rst``)
+* Ninth pass: the top on the measured views, and the sideband SRAM's pin edge (``ninth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -832,11 +833,31 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 6,313.5
    * - 71
      - rfp
-     - floorplan to route on the slice's measured views (scratch folder, this commit's flow files); its first ECO stopped on EST-0104 after taking out a slice-branch delay buffer, and the ECO with the stage mended is under way
-     - -67.4 extracted after route (-8.6 at grt, -2.4 at cts)
-     - -9,034 extracted after route
-     - +2.5 extracted after route
+     - floorplan to make signoff on the slice's measured views (scratch folder to the route fix, then the build); ECO after the EST-0104 mend, route fix with the pin-access rerun (23 markers to 11), final, make signoff: top SIGNOFF FAIL on routing, LVS and electrical (11 M6 shorts, 3 slew pins); flat timing passes
+     - 0 (sign-off, scan lockups; flat 0.0); -67.4 extracted after route, -35.4 after the ECO's round before its 304 Vt swaps
      - 0
-     - 2 after route
-     - 48,203
-     - 6,276.8
+     - +1.3 (sign-off; flat +1.3 at FF)
+     - 0
+     - 11 (all M6 shorts)
+     - 48,233
+     - 6,288.5
+   * - 72
+     - rfp
+     - route fix trial on run 71's ECO database (scratch folder): a second round on the 17 nets of the first round's 11 markers; stopped after its sixth pass
+     - -
+     - -
+     - -
+     - -
+     - 232 after the first pass, 26 after the sixth
+     - -
+     - -
+   * - 73
+     - rfp
+     - route fix trial on run 71's ECO database (scratch folder): the markers' nets and the 196 nets whose guides pass within 0.5 um of a marker routed again; stopped after its eighth pass
+     - -
+     - -
+     - -
+     - -
+     - 1,958 after the first pass, 89 after the eighth
+     - -
+     - -

@@ -227,5 +227,4 @@ ECO stage now estimates the nets on their placement again and reads the
 extracted wires back over them when a buffer was taken out; run 71's ECO,
 started again with it, went past that point (1 slew miss left after the
 slew repair, 271 cells new, resized or moved) and was rerouting when this
-was written. Its later stages are in the run table as far as they have
-gone.
+was written. Its later stages are in the ninth pass.
