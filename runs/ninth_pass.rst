@@ -230,3 +230,65 @@ What is open
   with these reasons; a ``signoff run --only routing,lvs,electrical`` on the
   same databases read all three as open (SIGNOFF PARTIAL, as any ``--only``
   run ends). The whole run was not repeated with the rows in place.
+
+Trial 74: the sideband SRAMs mirrored
+-------------------------------------
+
+Trial 74 builds the top from its floorplan in a scratch folder, at 8
+threads, with this pass's flow files but for one change in the floorplan
+script: both sideband SRAMs placed ``MY``, at the same outlines, so that
+their pins face east (the low SRAM's into the 8 um gap, the high SRAM's into
+the result column). It is not in the flow: the floorplan check still asks
+for the pins to face west, as the plan's floorplan section has it.
+
+At placement the SRAMs' nets sit on their pin side (a session reading the
+placed database, tie cells left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - low SRAM, pins at x = 282.92 um
+     - high SRAM, pins at x = 299.28 um
+   * - read data, 64 nets
+     - 128 loads east, x = 302.6 to 310.7 um
+     - 128 loads east, x = 304.2 to 311.5 um
+   * - write data, 64 nets
+     - 39 east, 25 over the SRAM's span within 1.4 um of the pins, none west
+     - 37 east, 27 over
+   * - addresses and enables
+     - 5 west, 69 east or over
+     - 27 west, 40 east or over
+
+The low SRAM's read data still cross the high SRAM, now from the gap
+rather than from the low SRAM's far edge, and nothing turns back over the
+SRAM it leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - run 71 (pins west)
+     - trial 74 (pins east)
+   * - placement, setup at SS
+     - 0.0 ps
+     - -12.2 ps (slice inputs)
+   * - clock tree, setup at SS
+     - -2.4 ps
+     - -4.3 ps (slice inputs); hold met
+   * - first global route: passes to no overflow
+     - 19
+     - 12
+   * - first global route: M6 demand
+     - 152,543 of 436,280
+     - 146,542 of 436,280
+   * - first global route: all layers
+     - 1,047,372
+     - 1,041,567
+
+The trial's global-route stage was still in its repair when this pass
+ended, and stopped with the session; its clock-tree database stands in the
+scratch folder. Whether the mirrored SRAMs clear the shorts is judged at
+detailed route: the next pass takes the change into the floorplan, with
+the floorplan check and the plan's floorplan section, if its global route
+holds timing, and routes it.

@@ -91,7 +91,10 @@ only.
   nets around them, does not clear them (`runs/ninth_pass.rst`). The other
   two are one wire run 0.45 um into slice 1's obstruction at its west edge.
   The planned change is a floorplan with the sideband SRAMs' pins toward the
-  result column, so the top is built again from its floorplan.
+  result column, so the top is built again from its floorplan. A trial of it
+  (trial 74, scratch folder) reached its first global route with no
+  overflow in 12 extra passes (run 71: 19) and 3.9% less M6 demand; it was
+  not routed, and the floorplan check still asks for the pins to face west.
 * Electrical at the top: 3 slew pins, on long wires whose drivers the ECO's
   slew repair judged on placement estimates; no stage mends slew on the
   routed database yet.
