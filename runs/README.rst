@@ -863,11 +863,11 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - -
    * - 74
      - rfp
-     - trial: floorplan to the first global route with both sideband SRAMs mirrored (pins east), scratch folder, not in the flow; stopped in the global route's repair
-     - -12.2 at place, -4.3 at cts
-     - -8.2 at cts
-     - met at cts
+     - trial: floorplan to global route with both sideband SRAMs mirrored (pins east), scratch folder, not in the flow
+     - -40.6 at grt (probe stage; -12.2 at place, -4.3 at cts)
+     - -5,483 at grt
+     - met at grt
      - 0 after 12 extra passes (run 71: 19)
      - -
-     - 42,227 at place
-     - 5,661.0 at place
+     - 48,485 at grt
+     - 6,296.4 at grt

@@ -286,9 +286,39 @@ SRAM it leaves.
      - 1,047,372
      - 1,041,567
 
-The trial's global-route stage was still in its repair when this pass
-ended, and stopped with the session; its clock-tree database stands in the
-scratch folder. Whether the mirrored SRAMs clear the shorts is judged at
-detailed route: the next pass takes the change into the floorplan, with
-the floorplan check and the plan's floorplan section, if its global route
-holds timing, and routes it.
+Its global-route stage ran to its end (the same stage and settings as run
+71's). Read from the two global-route databases, the guides' demand over
+and beside the SRAMs, as guide area over the region's area on each layer
+(a session reading the guides of every signal and clock net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - run 71, M5 / M6
+     - trial 74, M5 / M6
+   * - over the low SRAM
+     - 1.96 / 7.20
+     - 1.59 / 5.61
+   * - 4 um west of the low SRAM
+     - 4.55 / 5.60
+     - 3.15 / 5.33
+   * - 4 um east of the low SRAM (the gap)
+     - 3.16 / 4.47
+     - 3.07 / 4.46
+   * - over the high SRAM
+     - 1.24 / 3.53
+     - 0.23 / 2.86
+
+M6 over the low SRAM, where run 71's shorts stand, carries 22% less. But
+the global route's timing came out worse: -40.6 ps at SS with -5,483 ps of
+TNS (run 71: -8.6 ps and -8.6 ps), the worst path inside the probe stage
+(``u_probe_gen.u_probe_stage.out_data[3]`` to ``out_data[189]``), far from
+the SRAMs, launched from a leaf 54 ps later than its capture; the latest
+register clock arrival is 473.4 ps against run 71's 447.9 ps. That is the
+placement's and the clock tree's different draw in the band's middle, not
+the SRAMs, and the ECO took run 71 from -67.4 ps to 0 ps; whether it can
+here, and whether the mirrored SRAMs clear the shorts, is judged at
+detailed route. The trial's databases to its global route stand in the
+scratch folder; the change goes into the flow, with the floorplan check and
+the plan's floorplan section, only if its routed result is the better.

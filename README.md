@@ -92,9 +92,10 @@ only.
   two are one wire run 0.45 um into slice 1's obstruction at its west edge.
   The planned change is a floorplan with the sideband SRAMs' pins toward the
   result column, so the top is built again from its floorplan. A trial of it
-  (trial 74, scratch folder) reached its first global route with no
-  overflow in 12 extra passes (run 71: 19) and 3.9% less M6 demand; it was
-  not routed, and the floorplan check still asks for the pins to face west.
+  (trial 74, scratch folder) reached global route with 22% less M6 demand
+  over the low SRAM, but at -40.6 ps (run 71: -8.6 ps), in the probe stage
+  far from the SRAMs; it was not routed, and the floorplan check still asks
+  for the pins to face west.
 * Electrical at the top: 3 slew pins, on long wires whose drivers the ECO's
   slew repair judged on placement estimates; no stage mends slew on the
   routed database yet.
