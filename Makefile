@@ -102,12 +102,15 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_r
 	  --outputs build/$*/eco.odb build/$*/eco_drc.rpt build/$*/eco_vt_swaps.txt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=eco $(OPENROAD) flow/eco.tcl
 
-# the router's last markers, mended by routing their nets again
+# the last slew misses mended by repeaters, then the router's last markers
+# by routing their nets again
 %-fix: %-eco
 	$(STAMP) --stamp build/$*/fix.stamp --log build/$*/fix.log \
-	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(FLOW_COMMON) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/route_fix.tcl flow/route_fix.py \
+	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl \
+	    flow/settings/$*_route.tcl flow/settings/$*_fix.tcl flow/checks.tcl flow/global_route.tcl \
+	    flow/slew_fix.tcl flow/route_fix.tcl flow/route_fix.py \
 	  --outputs build/$*/fix.odb build/$*/fix_drc.rpt \
-	  -- python3 flow/route_fix.py --level $* --out build/$*
+	  -- env SDC=$(SDC_$*) python3 flow/route_fix.py --level $* --out build/$*
 
 %-final: %-fix
 	$(STAMP) --stamp build/$*/final.stamp --log build/$*/final.log \

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Route fix stage: runs flow/route_fix.tcl once a round, each in its own process.
 
-Round 1 starts from the ECO's routed database and the router's last report;
+First flow/slew_fix.tcl mends the slew misses of the ECO's database, where
+the level's settings ask for it, in two processes (extraction, then repair);
+round 1 then starts from its database and routes its split nets too.
+
+Round 1 starts from that database, or the ECO's, and the router's last report;
 each further round starts from the last round's database and report, while
 markers on signal or clock nets stand, up to --rounds. When the router stops
 on a pin without an access point (DRT-1231), the round runs again from its
@@ -25,15 +29,48 @@ def markers(path):
         return len(MARKER.findall(handle.read()))
 
 
-def run_round(level, out, number, start, report, retries):
+def run_slew_fix(level, out, start):
+    """Runs the slew fix's two phases; returns the database that round 1 starts from."""
+    spef = os.path.join(out, "slew_fix.spef")
+    mended = os.path.join(out, "slew_fix.odb")
+    nets = os.path.join(out, "slew_fix_nets.txt")
+    for path in (spef, mended, nets):
+        if os.path.exists(path):
+            os.remove(path)
+    for phase in ("extract", "repair"):
+        env = dict(os.environ, LEVEL=level, OUT=out, SLEW_PHASE=phase, SLEW_IN=start,
+                   SLEW_SPEF=spef, SLEW_OUT=mended, SLEW_NETS=nets)
+        result = subprocess.run(["openroad", "-no_init", "-exit", "flow/slew_fix.tcl"], env=env,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        sys.stdout.write(result.stdout)
+        sys.stdout.flush()
+        if result.returncode != 0:
+            sys.exit(f"slew fix: {phase} failed with exit code {result.returncode}")
+        if "slew fix: not asked by the settings" in result.stdout:
+            return start, []
+    if "slew fix: nothing to mend" in result.stdout:
+        return start, []
+    if not os.path.isfile(mended) or not os.path.isfile(nets):
+        sys.exit("slew fix: repair wrote no database or net list")
+    with open(nets) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names:
+        sys.exit("slew fix: repair named no nets")
+    return mended, names
+
+
+def run_round(level, out, number, start, report, retries, nets):
     """Runs one round until it ends or fails for another reason; returns its output."""
     pins_file = os.path.join(out, "fix_pins.txt")
+    nets_file = os.path.join(out, "fix_nets.txt")
+    with open(nets_file, "w") as handle:
+        handle.write("".join(net + "\n" for net in nets))
     pins = []
     while True:
         with open(pins_file, "w") as handle:
             handle.write("".join(pin + "\n" for pin in pins))
         env = dict(os.environ, LEVEL=level, OUT=out, FIX_IN=start, FIX_MARKERS=report,
-                   FIX_ROUND=str(number), FIX_PINS=pins_file)
+                   FIX_ROUND=str(number), FIX_PINS=pins_file, FIX_NETS=nets_file)
         lines = []
         with subprocess.Popen(["openroad", "-no_init", "-exit", "flow/route_fix.tcl"], env=env,
                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as child:
@@ -62,9 +99,12 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", required=True)
     # Run 71: a second round, on the 17 nets of the first round's 11 markers,
-    # read 232 markers after its first pass and 26 after its sixth, so one
-    # round is the default.
-    parser.add_argument("--rounds", type=int, default=1)
+    # read 232 markers after its first pass and 26 after its sixth; with the
+    # slew fix, round 1 left one short against slice 1, which a second round
+    # with the layer above shut there cleared. So two rounds are the default,
+    # and a round that leaves no fewer markers than the one before it is
+    # not kept.
+    parser.add_argument("--rounds", type=int, default=2)
     parser.add_argument("--retries", type=int, default=8)
     args = parser.parse_args()
 
@@ -76,11 +116,20 @@ def main():
     for path in (fix_odb, fix_report):
         if os.path.exists(path):
             os.remove(path)
+    # the last slew misses first; their split nets are routed in round 1
+    start, slew_nets = run_slew_fix(args.level, args.out, start)
     for number in range(1, args.rounds + 1):
-        output = run_round(args.level, args.out, number, start, report, args.retries)
+        output = run_round(args.level, args.out, number, start, report, args.retries,
+                           slew_nets if number == 1 else [])
         if not os.path.isfile(fix_odb) or not os.path.isfile(fix_report):
             sys.exit(f"route fix: round {number} wrote no database or report")
         left = markers(fix_report)
+        if number > 1 and left >= markers(report):
+            print(f"route fix: round {number} left {left} markers, no fewer than the "
+                  f"{markers(report)} before it; the database before it is kept", flush=True)
+            shutil.copyfile(start, fix_odb)
+            shutil.copyfile(report, fix_report)
+            break
         if left == 0 or "nothing routed" in output or "no signal or clock net" in output:
             break
         if number < args.rounds:
@@ -88,7 +137,8 @@ def main():
             shutil.copyfile(fix_odb, start_odb)
             shutil.copyfile(fix_report, start_report)
             start, report = start_odb, start_report
-    for path in (start_odb, start_report, os.path.join(args.out, "fix_pins.txt")):
+    for path in (start_odb, start_report, os.path.join(args.out, "fix_pins.txt"),
+                 os.path.join(args.out, "fix_nets.txt")):
         if os.path.exists(path):
             os.remove(path)
     print(f"route fix: {markers(fix_report)} markers left")

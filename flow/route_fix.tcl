@@ -80,6 +80,84 @@ proc marker_nets {report} {
   return $names
 }
 
+# A short between a net and a block's obstruction (run 71 with the slew
+# fix: scan_lockup_4_4_q dropped from M7 to M6 0.45 um inside slice 1's
+# west edge, over the slice's VDD strap) comes from guides in the gcell
+# column that holds the obstruction's edge, which the router kept to in the
+# round's 20 passes. The net's guides on the short's layer and the one above
+# that overlap the strip from the block's side edge to the short get a copy
+# one gcell off the block. With the copies alone the router took the same
+# via again (run 71), so for the round the layer above is also shut over the
+# block, from just short of the obstruction's edge to a gcell past the
+# short; the keep-outs come off before the database is written.
+set ::keep_outs {}
+proc widen_block_shorts {report} {
+  global block gcell_size fix_round
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round($gcell_size * $dbu)}]
+  set pattern {violation type: (\S+)\s+srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  # one entry a net, block and layer, over all of its markers
+  set shorts [dict create]
+  foreach {- type srcs x0 y0 x1 y1 layer_name} [regexp -all -inline $pattern [exec cat $report]] {
+    if {$type ne "Short"} continue
+    set inst ""
+    set net ""
+    foreach src $srcs {
+      if {[regexp {^inst:(\S+)$} $src -> name]} { set inst [$block findInst $name] }
+      if {[regexp {^net:(\S+)$} $src -> name]} { set net [$block findNet $name] }
+    }
+    if {$inst eq "" || $inst eq "NULL" || ![[$inst getMaster] isBlock] || $net eq "" || $net eq "NULL"} continue
+    set lo [expr {round($x0 * $dbu)}]
+    set hi [expr {round($x1 * $dbu)}]
+    set key [list $net $inst $layer_name]
+    if {[dict exists $shorts $key]} {
+      lassign [dict get $shorts $key] old_lo old_hi
+      set lo [expr {min($lo, $old_lo)}]
+      set hi [expr {max($hi, $old_hi)}]
+    }
+    dict set shorts $key [list $lo $hi]
+  }
+  dict for {key span} $shorts {
+    lassign $key net inst layer_name
+    lassign $span lo hi
+    set box [$inst getBBox]
+    # the side edge nearer the short, and the strip from it to the short
+    if {$lo - [$box xMin] <= [$box xMax] - $hi} {
+      set strip [list [$box xMin] $hi]
+      set shift [expr {-$step}]
+    } else {
+      set strip [list $lo [$box xMax]]
+      set shift $step
+    }
+    set layer [$tech findLayer $layer_name]
+    set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set copies 0
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $layer && [$guide getLayer] ne $above} continue
+      set g [$guide getBox]
+      if {[$g xMax] <= [lindex $strip 0] || [$g xMin] >= [lindex $strip 1]} continue
+      if {[$g yMax] <= [$box yMin] || [$g yMin] >= [$box yMax]} continue
+      set copy [odb::Rect]
+      $copy init [expr {[$g xMin] + $shift}] [$g yMin] [expr {[$g xMax] + $shift}] [$g yMax]
+      odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $copy [$guide isCongested]
+      incr copies
+    }
+    if {$copies == 0} { error "route fix: no guide of [$net getName] near its short against [$inst getName]" }
+    set margin [expr {round(0.06 * $dbu)}]
+    if {$shift < 0} {
+      set keep_out [list [expr {$lo - $margin}] [expr {$hi + $step}]]
+    } else {
+      set keep_out [list [expr {$lo - $step}] [expr {$hi + $margin}]]
+    }
+    lappend ::keep_outs [odb::dbObstruction_create $block $above [lindex $keep_out 0] [$box yMin] [lindex $keep_out 1] [$box yMax]]
+    puts [format "route fix: round %s, %s short against %s on %s: %d guides copied %.2f um off the block, %s shut from %.3f to %.3f um over it for the round" \
+      $fix_round [$net getName] [$inst getName] $layer_name $copies [expr {$shift / double($dbu)}] [$above getName] \
+      [expr {[lindex $keep_out 0] / double($dbu)}] [expr {[lindex $keep_out 1] / double($dbu)}]]
+  }
+  return [dict size $shorts]
+}
+
 # The router's check run on a database read back finds hundreds of markers
 # that the router, ending its passes, and the sign-off command's check of
 # the same wires do not (332 against 13 on run 68's ECO database), so the
@@ -106,6 +184,18 @@ foreach pin [split [string trim [exec cat $fix_pins]] "\n"] {
   if {$name ni $names} { lappend names $name }
 }
 
+# nets that the slew fix split, with no wires yet
+set unrouted {}
+foreach name [split [string trim [exec cat $::env(FIX_NETS)]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "route fix: no net $name from the slew fix" }
+  if {$name ni $names} { lappend names $name }
+  lappend unrouted $name
+}
+if {[llength $unrouted] > 0} {
+  puts "route fix: round $fix_round, [llength $unrouted] nets of the slew fix to route"
+}
+
 if {[llength $names] == 0} {
   file copy -force $fix_markers $out/fix_drc.rpt
   if {$taken == 0} {
@@ -115,6 +205,7 @@ if {[llength $names] == 0} {
   }
   puts "route fix: round $fix_round, nothing routed"
 } else {
+  widen_block_shorts $fix_markers
   foreach name $names {
     set net [$block findNet $name]
     if {[llength [$net getGuides]] == 0} { error "route fix: net $name has no guides" }
@@ -125,5 +216,7 @@ if {[llength $names] == 0} {
   detailed_route -output_drc $out/fix_drc.rpt -droute_end_iter $router_passes -verbose 1
   set markers [regexp -all -line {^\s*violation type:} [exec cat $out/fix_drc.rpt]]
   puts "route fix: round $fix_round, $markers markers left"
+  foreach obstruction $::keep_outs { odb::dbObstruction_destroy $obstruction }
+  if {[llength $::keep_outs] > 0} { puts "route fix: round $fix_round, [llength $::keep_outs] keep-outs taken off" }
   write_db $out/fix.odb
 }

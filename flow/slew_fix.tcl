@@ -1,0 +1,199 @@
+# Slew misses left on the routed database, mended ahead of the route fix
+#
+# The ECO's slew repair judges the nets that it touches on placement
+# estimates, and its whole reroute then takes some long nets round the
+# slices: run 71's routed top kept 3 pins over the 320 ps limit, a scan
+# enable routed 192 um round slice 1 where its pins stand 112 um apart, and
+# two request lanes of 108 and 113 um. repair_design, run on the extracted
+# wires of that database, found 2 of them and changed nothing, since it
+# buffers along a Steiner tree of the pins' straight-line distance.
+#
+# So each pin over the limit gets a repeater of its own, halfway between its
+# net's driver and the pin; where that point lies over a block (a slice or an
+# SRAM), the repeater goes to the nearest point beside the block, which is
+# the channel that the routed wire takes. The repeater drives that pin
+# alone, and the rest of the net stays on the driver. The nets that it
+# splits lose their wires and get new guides from the global router, and the
+# route fix routes them with the markers' nets.
+#
+# Two phases, each its own process, since an extraction drops the router's
+# patches from the wires that it reads: SLEW_PHASE=extract writes the
+# parasitics of SLEW_IN to SLEW_SPEF; SLEW_PHASE=repair reads them and
+# writes the mended database to SLEW_OUT. Where the level's settings give no
+# fix_slew_buffer, both phases only say so.
+
+source flow/setup.tcl
+source flow/settings/${level}_route.tcl
+source flow/settings/${level}_fix.tcl
+set phase $::env(SLEW_PHASE)
+set slew_in $::env(SLEW_IN)
+set slew_spef $::env(SLEW_SPEF)
+
+if {![info exists fix_slew_buffer]} {
+  puts "slew fix: not asked by the settings"
+} elseif {$phase eq "extract"} {
+  read_timing_views
+  read_db $slew_in
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $slew_spef
+  puts "slew fix: parasitics of $slew_in written"
+} elseif {$phase eq "repair"} {
+  source flow/checks.tcl
+  source flow/global_route.tcl
+  set slew_out $::env(SLEW_OUT)
+  read_timing_views
+  read_db $slew_in
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # The new nets are timed on their placement, the rest on the extraction.
+  estimate_parasitics -placement
+  foreach corner {SS FF} { read_spef -corner $corner $slew_spef }
+
+  # the pins over the limit, read from the slew check's report
+  proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+      set line [string trim $line]
+      if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line]
+          || [string match "---*" $line]} continue
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+        error "slew fix: unparsed line in the slew report: $line"
+      }
+      lappend pins [list $pin $slew $limit]
+    }
+    return $pins
+  }
+  proc worst {delay corner} {
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
+    if {[llength $paths] == 0} { return 0.0 }
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
+  }
+  proc report_slacks {label} {
+    puts [format "slew fix: %s, setup SS %.1f ps, hold FF %.1f ps, hold SS %.1f ps" \
+      $label [worst max SS] [worst min FF] [worst min SS]]
+  }
+  report_slacks "extracted wires"
+  set violators [slew_violators]
+  if {[llength $violators] != [sta::max_slew_violation_count]} {
+    error "slew fix: [llength $violators] pins read, [sta::max_slew_violation_count] counted"
+  }
+  puts "slew fix: [llength $violators] pins over the limit on the extracted wires"
+
+  if {[llength $violators] == 0} {
+    puts "slew fix: nothing to mend"
+  } else {
+    # The global router is set up first, so that the split nets get guides.
+    route_globally $out/slew_congestion.rpt
+    global_route -start_incremental
+
+    # insert_buffer legalizes what it adds, which needs the legalizer's grid:
+    # a detailed placement with every cell locked sets it up and moves nothing.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set blocks {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
+    }
+    set split {}
+    set added 0
+    foreach entry $violators {
+      lassign $entry pin_name slew limit
+      set pin [get_pins $pin_name]
+      set net [get_nets -of_objects $pin]
+      set dbnet [sta::sta_to_db_net $net]
+      set driver ""
+      foreach iterm [$dbnet getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm }
+      }
+      if {$driver eq ""} { error "slew fix: net [$dbnet getName] of $pin_name has no driving cell" }
+      lassign [$driver getAvgXY] - dx dy
+      set load [sta::sta_to_db_pin $pin]
+      if {$load eq "NULL" || $load eq ""} { error "slew fix: $pin_name is no cell pin" }
+      lassign [$load getAvgXY] - lx ly
+      set x [expr {($dx + $lx) / 2}]
+      set y [expr {($dy + $ly) / 2}]
+      # off any block, to its nearest edge, 1 um beyond it
+      foreach box $blocks {
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $dbu}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $dbu}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+      }
+      set name slew_fix_[incr added]
+      insert_buffer -buffer_cell $fix_slew_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      # insert_buffer appends a number to the names that it is given
+      set new_net [$load getNet]
+      set inst ""
+      foreach iterm [$new_net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set inst [$iterm getInst] }
+      }
+      if {$inst eq "" || ![string match ${name}* [$inst getName]] || [$new_net getName] eq [$dbnet getName]} {
+        error "slew fix: no repeater ahead of $pin_name"
+      }
+      lassign [$inst getLocation] ix iy
+      puts [format "slew fix: %s at %.1f ps on net %s: %s at %.3f %.3f um, driver at %.3f %.3f, pin at %.3f %.3f" \
+        $pin_name $slew [$dbnet getName] [$inst getName] [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}] \
+        [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]]
+      lappend split [$dbnet getName] [$new_net getName]
+    }
+    # the repeaters legalized, every other cell locked
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [string match slew_fix_* [$inst getName]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst [$block getInsts] {
+      if {![string match slew_fix_* [$inst getName]]} continue
+      lassign [$inst getLocation] ix iy
+      puts [format "slew fix: %s legalized at %.3f %.3f um" [$inst getName] [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]]
+    }
+    check_placement -verbose
+    global_connect
+    check_macros $macro_boundary
+    check_supplies
+
+    # the split nets lose their wires and get guides of their own
+    global_route -end_incremental -congestion_report_file $out/slew_congestion_repair.rpt
+    release_grid_ceiling
+    foreach name $split {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "slew fix: no net $name" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      if {[llength [$net getGuides]] == 0} { error "slew fix: net $name has no guides" }
+    }
+    puts "slew fix: $added repeaters, [llength $split] nets to route: [join $split { }]"
+    set left [slew_violators]
+    puts "slew fix: [llength $left] pins over the limit with the new nets on their placement estimates"
+    foreach entry $left { puts "slew fix: still over: [join $entry { }]" }
+    report_slacks "new nets on their placement estimates"
+    set handle [open $::env(SLEW_NETS) w]
+    foreach name $split { puts $handle $name }
+    close $handle
+    write_db $slew_out
+  }
+} else {
+  error "slew fix: no phase $phase"
+}
