@@ -26,6 +26,7 @@ The records below explain the runs that changed the plan or the flow:
 * Seventh pass: the top's last setup misses, and Vt swaps (``seventh_pass.rst``)
 * Eighth pass: the router's last markers, and the slice views' check values (``eighth_pass.rst``)
 * Ninth pass: the top on the measured views, and the sideband SRAM's pin edge (``ninth_pass.rst``)
+* Tenth pass: the last slew misses, the short at slice 1's edge, and trial 74 routed (``tenth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -863,11 +864,41 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - -
    * - 74
      - rfp
-     - trial: floorplan to global route with both sideband SRAMs mirrored (pins east), scratch folder, not in the flow
-     - -40.6 at grt (probe stage; -12.2 at place, -4.3 at cts)
+     - trial: floorplan to global route with both sideband SRAMs mirrored (pins east), scratch folder, not in the flow; then detailed route, and an ECO that stopped on EST-0104 and, run again at a 13.5 ps slice-pin tolerance, was stopped in its reroute
+     - -40.6 at grt (probe stage; -12.2 at place, -4.3 at cts); -74.5 extracted after route
      - -5,483 at grt
-     - met at grt
+     - met at grt; -0.9 extracted after route
      - 0 after 12 extra passes (run 71: 19)
-     - -
+     - 0 after detailed route (run 71: 2)
      - 48,485 at grt
      - 6,296.4 at grt
+   * - 75
+     - rfp
+     - slew fix and route fix on run 71's ECO database, then the final stage (scratch folder): a repeater on each of the 3 slew pins, round 1 of the route fix with their split nets
+     - 3.0 at the slice inputs, 3.2 at the worst register (final timing, after the Vt swaps)
+     - 0
+     - met (final timing)
+     - -
+     - 2 (one M6 short against slice 1, marked twice)
+     - 48,236
+     - 6,288.8
+   * - 76
+     - rfp
+     - route fix trials on run 75's first-round database (scratch folder): the short's net with its guides copied, moved, or copied with M7 shut over slice 1's edge
+     - -
+     - -
+     - -
+     - -
+     - 2 copied; DRT-0218 moved; 0 with the keep-out
+     - -
+     - -
+   * - 77
+     - rfp
+     - make signoff on 85ffec5's flow over run 71's databases to the ECO: slew fix (3 repeaters), route fix round 1 with the keep-out (23 markers to 0), final, GDS; SIGNOFF PASS at both levels once the stale pending rows were removed (7c1765a)
+     - 0 (sign-off, scan lockups; flat 0.0); final timing 3.0 at the slice inputs
+     - 0
+     - +4.8 (sign-off; flat +4.5 at FF)
+     - 0
+     - 0
+     - 48,236
+     - 6,288.8

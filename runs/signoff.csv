@@ -1,18 +1,18 @@
 name,figure,value
 rfp,bench_rows_per_kcycle,966.9
-rfp,cell_area_um2,6288.46
+rfp,cell_area_um2,6288.81
 rfp,core_area_um2,84431.3
 rfp,die_area_um2,84431.3
 rfp,excepted_endpoints,1330
 rfp,exceptions,15
-rfp,hold_slack_ns,0.001336
+rfp,hold_slack_ns,0.004848
 rfp,max_delays_ns,0.888
 rfp,period_ns,0.888
-rfp,power_mw,261.796
+rfp,power_mw,261.789
 rfp,setup_slack_ns,0
 rfp,synth_cells,40296
 rfp,timed_endpoints,42380
-rfp,wire_length_um,610122
+rfp,wire_length_um,610178
 rfp_slice,bench_rows_per_kcycle,966.9
 rfp_slice,cell_area_um2,3784.28
 rfp_slice,core_area_um2,16370.4

@@ -14,44 +14,39 @@ SRAMs in all. The chip holds four units, one per HBM3E stack.
 *`rfp_slice` after detailed routing, its routed ECO and its Vt swaps (run 44
 of the run table): the eight banks in two rows of four, the registers of each
 bank's queue coloured in the channel beside its pins, other logic grey, the
-lane, grant and result logic in the north band. The routed top after its ECO
-and route fix (run 71) is in `runs/rfp_final.png`.*
+lane, grant and result logic in the north band. The routed top after its ECO,
+slew fix and route fix (run 77) is in `runs/rfp_final.png`.*
 
-**Status: not signed off.** On commit 7fa34f1's databases (the slice's from
-run 44, the top's from run 71, built on the slice's measured timing views),
-`rfp_slice` ends **SIGNOFF PASS** and the unit's flat timing check passes for
-the first time, but the top's `signoff run` ends **SIGNOFF FAIL** on three
-checks: routing and LVS (11 M6 shorts) and electrical (3 slew pins). The RTL
-is frozen (see the plan's RTL freeze section; three changes since, each with
-its reason).
+**Status: signed off at both levels.** On commit 7c1765a's flow and
+databases (the slice's from run 44; the top's from run 71 up to its ECO and
+run 77 from its route fix on), `make signoff` passed all 16 of its steps:
+`rfp_slice` and `rfp` each end **SIGNOFF PASS**, and every measurement
+script passes (flat timing through the hierarchy, clock insertion and skew,
+SLVT share, utilization, scan flush of all 9 chains, four-state reset). The RTL is frozen (see the plan's RTL
+freeze section; three changes since, each with its reason).
 
-* The top was built again from its floorplan on the slice views that the
-  abstract stage now measures (each input's setup and hold timed on the
-  extracted slice at three input slews, in place of `write_timing_model`'s
-  values, which were 13 to 32 ps short). Its timing is met: setup 0 ps at
-  SS in sign-off's timing (scan lockup latches, which borrow time), hold
-  +1.3 ps, and flat timing through the hierarchy meets setup and hold in
-  both modes and both corners (it read -48.3 ps on the old views).
-* Routing: the router left 23 markers after the ECO's reroute, and the
-  route fix stage, now one round a process so that it can route again past
-  a pin that the router finds without an access point, took them to 11.
-  All 11 are M6 shorts; 9 stand over the low sideband SRAM's west edge. That
-  SRAM has all 208 pins on its west edge, and its read data and about half
-  of its write data turn back east over it on M6 to the result column. The
-  next change is a floorplan with the sideband SRAMs' pins toward the result
-  column, which means building the top again from its floorplan.
-* Electrical: 3 pins over the 320 ps slew limit (up to 362.6 ps), on a
-  repeater hop across slice 1 and two request lanes, whose drivers the
-  ECO's slew repair judged on placement estimates.
-* The three failing checks stand in the pending list with their reasons;
-  a `signoff run --only routing,lvs,electrical` on these databases read
-  them as open items. The whole `signoff run` was made before the rows were
-  written and was not repeated.
+* Timing: setup 0 ps at SS in sign-off's timing (scan lockup latches, which
+  borrow time), hold +4.8 ps; flat timing through the hierarchy meets setup
+  and hold in both modes and both corners (setup 0.0 ps at SS, hold +4.5 ps
+  at FF).
+* Slew: the route fix stage now starts with a slew fix, which puts a
+  repeater halfway along each net with a pin over the 320 ps limit on the
+  ECO's extracted wires, beside a slice where the midpoint falls on one.
+  Run 71's three pins (up to 362.6 ps) took one each; the worst pin of the
+  top now reads 308.3 ps at SS, under the limit by 11.7 ps.
+* Routing: the route fix's first round, with the slew fix's split nets and
+  a keep-out on M7 over slice 1's west edge for the net whose via the
+  router had put inside the slice's obstruction, took the ECO's 23 markers
+  to 0. The 9 shorts over the low sideband SRAM cleared in that round
+  without a floorplan change; the mirrored-SRAM floorplan (trial 74) was
+  routed clean before its ECO but is not in the flow.
+* The top's DRC ran on the 173 of the die's 864 windows that the sign-off
+  command draws; the rest of the die was not run. The sideband SRAMs
+  (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
 
-The figures below come from commit 7fa34f1's databases (the slice's from run
-44, the top's from run 71) and the `make signoff` run on them. Every figure
-that rests on the SRAM views is an estimate, because those views are typical
-only.
+The figures below come from commit 7c1765a's `make signoff` run (run 77 for
+the top, run 44 for the slice). Every figure that rests on the SRAM views is
+an estimate, because those views are typical only.
 
 ## Targets and measured results
 
@@ -59,46 +54,48 @@ only.
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
 | setup at SS, slice | 0 ps | +3.9 ps in sign-off's timing; -19.2 ps in the flow's, whose extraction reads the input paths about 23 ps slower | run 44 |
-| setup at SS, top | 0 ps | met on the measured slice views: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +3.2 ps at the worst register and +2.9 ps at the worst slice input, after 304 Vt swaps (-35.4 ps before them); flat timing 0.0 ps, no endpoint negative | run 71 |
-| hold at FF and SS | 0 ps | slice +1.9 ps, top +1.3 ps, both in sign-off's timing; flat +1.3 ps at FF | runs 44, 71 |
+| setup at SS, top | 0 ps | met on the measured slice views: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +3.2 ps at the worst register and +3.0 ps at the worst slice input, after 304 Vt swaps (-35.4 ps before them); flat timing 0.0 ps, no endpoint negative | run 77 |
+| hold at FF and SS | 0 ps | slice +1.9 ps, top +4.8 ps, both in sign-off's timing; flat +4.5 ps at FF | runs 44, 77 |
 | slice port skew | 44.4 ps | 25.9 ps at SS (sign-off clocks check) | run 44 |
-| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +30.7 ps, output +144.5 ps at the routed top (the flow's final timing) | run 71 |
-| clock insertion | at most 595 ps | unit 437.5 ps at SS and 262.0 ps at FF, flat; slice alone 270.3 ps | runs 44, 71 |
-| clock skew | at most 100 ps | unit 82.8 ps at SS and 58.3 ps at FF, flat; slice alone 50.3 ps | runs 44, 71 |
-| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top within 60 ps at every register clock pin (sign-off clocks check) | runs 44, 71 |
-| signal slew | 320 ps at SS, TT and FF | slice met (sign-off electrical check); **top fails**: 3 pins over, up to 362.6 ps at SS | runs 44, 71 |
-| SLVT share | at most 28% per level | slice 10.75%, top 0.96% | runs 44, 71 |
-| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.93% with the slices as macros | runs 44, 71 |
+| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +23.1 ps, output +164.7 ps at the routed top (the flow's final timing) | run 77 |
+| clock insertion | at most 595 ps | unit 437.5 ps at SS and 262.0 ps at FF, flat; slice alone 270.3 ps | runs 44, 77 |
+| clock skew | at most 100 ps | unit 82.8 ps at SS and 58.3 ps at FF, flat; slice alone 50.3 ps | runs 44, 77 |
+| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top within 60 ps at every register clock pin (sign-off clocks check) | runs 44, 77 |
+| signal slew | 320 ps at SS, TT and FF | slice met (sign-off electrical check); top met, worst pin 308.3 ps at SS (sign-off electrical check) | runs 44, 77 |
+| SLVT share | at most 28% per level | slice 10.75%, top 0.96% | runs 44, 77 |
+| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.93% with the slices as macros | runs 44, 77 |
 | slice outline | 1.4:1 at 53% | 152.28 x 109.35 um (1.39:1) | run 23 |
 | channels between slices | at most 10 um | 9.72 um and 9.99 um | run 36 |
-| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | runs 44, 71 |
-| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | runs 44, 71 |
-| DRC and LVS | no marker beyond a stock block's | slice both pass; top DRC passes (the deck's judged rules, on the 173 of 864 windows that it ran); **top fails**: the router left 11 M6 shorts after the route fix and LVS finds 8 shorts on those wires | runs 44, 71 |
-| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,233, 170,629 in all | runs 44, 71 |
+| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | runs 44, 77 |
+| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | runs 44, 77 |
+| DRC and LVS | no marker beyond a stock block's | slice both pass; top both pass: no router marker after the route fix, LVS without short or open, DRC on the deck's judged rules over the 173 of 864 windows that it ran | runs 44, 77 |
+| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,236, 170,632 in all | runs 44, 77 |
 | throughput | 950 rows per 1,000 cycles (900 at depth 4) | 966.9 at the built depth 4, 999.8 at depth 8 (model 966.1 and 999.9) | bench, throughput script |
 | latency | at most 16 cycles | 10 cycles | bench |
 | bench, coverage, mutants | signoff bars | pass at both levels; coverage 100% of lines and branches, mutants 90% (control 85%) at both | `make ci` |
-| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 261.8 mW for the unit (estimates) | runs 44, 71 |
+| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 261.8 mW for the unit (estimates) | runs 44, 77 |
 | scan | 8 core chains and 1 APB chain | flush passes on both levels' final netlists (9 chains, 5,037 cycles at the top) | scan flush check |
 | four-state reset | no control output unknown | 0 unknown samples | reset check |
 
 ## Open work
 
-* Routing and LVS at the top (run 71): 11 M6 shorts. Nine stand over the
-  low sideband SRAM's west edge, where all 208 of its pins are and from
-  where its read data and about half of its write data turn back east over
-  it to the result column; routing their nets again, alone or with the 196
-  nets around them, does not clear them (`runs/ninth_pass.rst`). The other
-  two are one wire run 0.45 um into slice 1's obstruction at its west edge.
-  The planned change is a floorplan with the sideband SRAMs' pins toward the
-  result column, so the top is built again from its floorplan. A trial of it
-  (trial 74, scratch folder) reached global route with 22% less M6 demand
-  over the low SRAM, but at -40.6 ps (run 71: -8.6 ps), in the probe stage
-  far from the SRAMs; it was not routed, and the floorplan check still asks
-  for the pins to face west.
-* Electrical at the top: 3 slew pins, on long wires whose drivers the ECO's
-  slew repair judged on placement estimates; no stage mends slew on the
-  routed database yet.
+* Margins are thin at the top: setup 0 ps in sign-off's timing (the scan
+  lockups borrow it), hold +4.8 ps, and the worst signal slew 11.7 ps under
+  its limit. The flow's final timing reaches 0 ps through 304 Vt swaps.
+* The clean route rests on one draw of the route fix (run 77). The 9 shorts
+  over the low sideband SRAM, whose 208 pins all sit on its west edge while
+  its read data and half of its write data go east, cleared when the round
+  routed the slew fix's nets with them; on run 71 the same round without
+  them left those shorts. The mirrored-SRAM floorplan (trial 74, scratch
+  folder, `runs/tenth_pass.rst`) routed with no marker before its ECO and
+  is not in the flow; its ECO was not finished.
+* The keep-out that the route fix puts over a block's edge, for a net that
+  shorts against the block's obstruction, has served one net only (runs 76
+  and 77).
+* The ECO's slice-branch balance can stop on EST-0104 (inconsistent
+  parasitics state) when it takes a delay buffer out and times the pins
+  again (trial 74); run 71's ECO took one out and went on. The ECO script
+  was not changed, since the slice's ECO stage reads it too.
 * The top's DRC passes on the windows that the sign-off command drew (173
   of 864); the rest of the die was not run.
 * The global route's estimate reads 55 to 64 ps better than the extracted
@@ -107,7 +104,7 @@ only.
   traced. The global route's slew repair takes about 70 minutes at the top.
 * The ECO's sizing is judged on placement estimates of the nets that it
   touches; its setup misses are mended by Vt swaps on the rerouted wires
-  (304 on run 71, from -35.4 ps to 0 ps).
+  (304 on run 71's ECO, from -35.4 ps to 0 ps).
 * The router stops (DRT-1231) on a pin without an access point on a net it
   kept; the route fix then runs its round again with that net routed whole.
   Why the router finds no access point there was not found: its source is
@@ -118,7 +115,7 @@ only.
   latest and the earliest arrival, so the top's hold check reads the
   slice's outputs 43 to 57 ps later than they can change at SS (22 to 29 ps
   at FF, the hold corner). Flat timing, which meets setup and hold in every
-  mode and corner (+1.3 ps hold at FF, run 71), is the check that covers
+  mode and corner (+4.5 ps hold at FF, run 77), is the check that covers
   those paths.
 
 ## Building and testing
@@ -133,7 +130,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Python 3.11 with pytest. Only
 |---|---|
 | `make ci` | the landing checks, also run by `.ci/run`: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), the model's tests, the view writer's patch test, the slice through global placement with the floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` |
 | `make` | every level from synthesis to GDS |
-| `make signoff` | builds the slice, then runs its `signoff run` and measurement scripts while the top builds, then the top's and the unit's; hours long, outside CI, and failing today where the status says |
+| `make signoff` | builds the slice, then runs its `signoff run` and measurement scripts while the top builds, then the top's and the unit's; hours long, outside CI |
 | `make rfp_slice-place`, `make rfp-place` | one level up to a stage (`synth`, `floorplan`, `gplace`, `stitch`, `place`, `cts`, `grt`, `route`, `eco`, `fix`, `final`, `gds`) |
 | `python3 tests/throughput.py` | the workload from the RTL at queue depths 4 and 8, beside the cycle model |
 | `python3 model/rfp_model.py --help` | the reference model: hash, throughput, latency, directed vectors |
