@@ -174,6 +174,16 @@ proc repair_and_reroute {round} {
           odb::dbInst_destroy $ahead
           odb::dbNet_destroy $feed
           incr removed
+          # A net destroyed with its buffer leaves the estimate behind. After
+          # run 71's one removal repair_design stopped on EST-0104
+          # (inconsistent parasitics state); after run 79's two in one pass
+          # the next pass's first arrival stopped on it. So the nets are
+          # estimated again and the extracted wires read back over them at
+          # once, before any timing is read.
+          if {[info exists eco_touched_nets] && $eco_touched_nets eq "placement"} {
+            estimate_parasitics -placement
+            foreach corner {SS FF} { read_spef -corner $corner $::eco_spef }
+          }
         } else {
           lassign [$head getLocation] x y
           set name eco_slice_delay_[incr added]
@@ -186,14 +196,6 @@ proc repair_and_reroute {round} {
       if {$changes == 0} break
     }
     puts "eco: round $round, slice branch: $added delay buffers added, $removed taken out"
-    # A net destroyed with its buffer leaves the estimate behind: run 71's
-    # repair_design stopped on EST-0104 (inconsistent parasitics state)
-    # after one delay buffer was taken out. The touched nets are estimated
-    # again and the extracted wires read back over them.
-    if {$removed > 0 && [info exists eco_touched_nets] && $eco_touched_nets eq "placement"} {
-      estimate_parasitics -placement
-      foreach corner {SS FF} { read_spef -corner $corner $::eco_spef }
-    }
   }
 
   # Slew misses on the extracted wires are mended by sizing and buffering
