@@ -27,6 +27,7 @@ The records below explain the runs that changed the plan or the flow:
 * Eighth pass: the router's last markers, and the slice views' check values (``eighth_pass.rst``)
 * Ninth pass: the top on the measured views, and the sideband SRAM's pin edge (``ninth_pass.rst``)
 * Tenth pass: the last slew misses, the short at slice 1's edge, and trial 74 routed (``tenth_pass.rst``)
+* Eleventh pass: every stage run again from its inputs, and the top's placement (``eleventh_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -902,3 +903,23 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 0
      - 48,236
      - 6,288.8
+   * - 78
+     - both
+     - each of the 25 stages of 8e20e0f run again in an empty folder from the build folder's inputs (``scripts/repro_stage.py``): 24 wrote the same outputs (SPEF and GDS apart from their dates); the top's place differs (17,956 cells mirrored against 17,958)
+     - top place: same WNS, hold TNS -1,149.52 against -1,149.47
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 79
+     - rfp
+     - cts to GDS in a clean clone from run 78's placement (the top as ``make`` builds it): route 24 markers; ECO stopped on EST-0104 after two delay buffers were taken out, mended (5ba933c) and run again (-113.4 ps extracted, -43.5 after its round, -6.1 after 213 Vt swaps, 9 markers); route fix 4 repeaters and 0 markers; signoff FAIL on slack and clocks
+     - -6.0 (sign-off -6.0, 2 endpoints; flat -4.6); -54.2 at grt
+     - -10.3
+     - hold met (flat +2.8 at FF)
+     - 0
+     - 0
+     - 48,267
+     - 6,298.3

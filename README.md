@@ -17,7 +17,9 @@ bank's queue coloured in the channel beside its pins, other logic grey, the
 lane, grant and result logic in the north band. The routed top after its ECO,
 slew fix and route fix (run 77) is in `runs/rfp_final.png`.*
 
-**Status: signed off at both levels.** On commit 7c1765a's flow and
+**Status: signed off at both levels on the build folder's databases; a
+clean checkout rebuilds the signed-off slice but not the signed-off top
+(open, runs 78 and 79).** On commit 7c1765a's flow and
 databases (the slice's from run 44; the top's from run 71 up to its ECO and
 run 77 from its route fix on), `make signoff` passed all 16 of its steps:
 `rfp_slice` and `rfp` each end **SIGNOFF PASS**, and every measurement
@@ -43,6 +45,16 @@ freeze section; three changes since, each with its reason).
 * The top's DRC ran on the 173 of the die's 864 windows that the sign-off
   command draws; the rest of the die was not run. The sideband SRAMs
   (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
+* Reproduction: every stage of both levels was run again from its inputs
+  in an empty folder (run 78, `scripts/repro_stage.py`). All but one of the 25
+  wrote what the build folder holds, byte for byte apart from the dates in
+  the SPEF and the GDS; the one is the top's placement, whose mirroring pass turned 2
+  cells fewer than run 71's scratch run did. So a clean checkout builds the
+  signed-off slice, but not the signed-off top: run 79, the top's back end
+  from the placement that `make` gives, stopped in its ECO on EST-0104
+  (mended in 5ba933c); run again, its signoff run failed on 6.0 ps of
+  setup at two request lanes and 62.2 ps of clock slew at 3 register pins
+  at TT (`runs/eleventh_pass.rst`).
 
 The figures below come from commit 7c1765a's `make signoff` run (run 77 for
 the top, run 44 for the slice). Every figure that rests on the SRAM views is
@@ -54,13 +66,13 @@ an estimate, because those views are typical only.
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
 | setup at SS, slice | 0 ps | +3.9 ps in sign-off's timing; -19.2 ps in the flow's, whose extraction reads the input paths about 23 ps slower | run 44 |
-| setup at SS, top | 0 ps | met on the measured slice views: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +3.2 ps at the worst register and +3.0 ps at the worst slice input, after 304 Vt swaps (-35.4 ps before them); flat timing 0.0 ps, no endpoint negative | run 77 |
+| setup at SS, top | 0 ps | met on the measured slice views: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +3.2 ps at the worst register and +3.0 ps at the worst slice input, after 304 Vt swaps (-35.4 ps before them); flat timing 0.0 ps, no endpoint negative. The top as a clean checkout builds it: -6.0 ps in sign-off's timing (2 endpoints), flat -4.6 ps (a miss) | runs 77, 79 |
 | hold at FF and SS | 0 ps | slice +1.9 ps, top +4.8 ps, both in sign-off's timing; flat +4.5 ps at FF | runs 44, 77 |
 | slice port skew | 44.4 ps | 25.9 ps at SS (sign-off clocks check) | run 44 |
 | port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +23.1 ps, output +164.7 ps at the routed top (the flow's final timing) | run 77 |
 | clock insertion | at most 595 ps | unit 437.5 ps at SS and 262.0 ps at FF, flat; slice alone 270.3 ps | runs 44, 77 |
 | clock skew | at most 100 ps | unit 82.8 ps at SS and 58.3 ps at FF, flat; slice alone 50.3 ps | runs 44, 77 |
-| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top within 60 ps at every register clock pin (sign-off clocks check) | runs 44, 77 |
+| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top within 60 ps at every register clock pin (sign-off clocks check); the top as a clean checkout builds it: 62.2 ps at TT on 3 pins (a miss) | runs 44, 77, 79 |
 | signal slew | 320 ps at SS, TT and FF | slice met (sign-off electrical check); top met, worst pin 308.3 ps at SS (sign-off electrical check) | runs 44, 77 |
 | SLVT share | at most 28% per level | slice 10.75%, top 0.96% | runs 44, 77 |
 | utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.93% with the slices as macros | runs 44, 77 |
@@ -79,6 +91,15 @@ an estimate, because those views are typical only.
 
 ## Open work
 
+* The signed-off top (runs 71 and 77) is not what `make` gives from a clean
+  checkout: its placement came from a scratch run that mirrored 2 cells
+  more than the stage does here (run 78), and from there the top's back
+  end takes another path. Run 79, that path on 5ba933c's flow, ends
+  SIGNOFF FAIL at the top on setup (-6.0 ps at SS, 2 endpoints, request
+  lanes into slice 2) and clock slew (62.2 ps at TT against 60, 3 register
+  pins); both are pending rows. Until a top built by `make` from the
+  committed files passes `make signoff`, the top's sign-off rests on the
+  build folder's databases of runs 71 and 77, not on the repository.
 * Margins are thin at the top: setup 0 ps in sign-off's timing (the scan
   lockups borrow it), hold +4.8 ps, and the worst signal slew 11.7 ps under
   its limit. The flow's final timing reaches 0 ps through 304 Vt swaps.
@@ -134,6 +155,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Python 3.11 with pytest. Only
 | `make rfp_slice-place`, `make rfp-place` | one level up to a stage (`synth`, `floorplan`, `gplace`, `stitch`, `place`, `cts`, `grt`, `route`, `eco`, `fix`, `final`, `gds`) |
 | `python3 tests/throughput.py` | the workload from the RTL at queue depths 4 and 8, beside the cycle model |
 | `python3 model/rfp_model.py --help` | the reference model: hash, throughput, latency, directed vectors |
+| `python3 scripts/repro_stage.py --build DIR --work DIR --stage LEVEL/STAGE` | one stage run again in an empty folder from a build folder's inputs, its outputs compared with that folder's (exit 1 when any differs) |
 
 The test command is `make ci`. Its last line counts the passed and failed
 steps, and each step's log is in `build/ci/`.
