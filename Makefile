@@ -7,6 +7,8 @@ SDC_rfp_slice ?= constraints/rfp_slice_func.sdc
 SDC_rfp ?= constraints/rfp_func.sdc
 
 STAMP := python3 flow/stamp.py
+# a level's settings, with its fitted wire capacitance where it has one
+SETTINGS = flow/settings/$*.tcl $(wildcard flow/settings/$*_layer_rc.tcl)
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/libs.tcl flow/setup.tcl $(wildcard constraints/*.tcl)
 
@@ -37,7 +39,7 @@ ci-flow: rfp_slice-gplace
 %-synth:
 	@mkdir -p build/$*
 	$(STAMP) --stamp build/$*/synth.stamp --log build/$*/synth.log \
-	  --inputs $(RTL) flow/synth.tcl flow/abc.script flow/libs.tcl flow/settings/$*.tcl \
+	  --inputs $(RTL) flow/synth.tcl flow/abc.script flow/libs.tcl $(SETTINGS) \
 	  --outputs build/$*/synth.v build/$*/synth_stat.txt \
 	  -- env LEVEL=$* OUT=build/$* RTL_FILES="$(RTL)" yosys -c flow/synth.tcl
 
@@ -46,7 +48,7 @@ rfp_slice-floorplan: rfp_slice-synth
 rfp-floorplan: rfp-synth rfp_slice-abstract
 %-floorplan:
 	$(STAMP) --stamp build/$*/floorplan.stamp --log build/$*/floorplan.log \
-	  --inputs build/$*/synth.v $(SDC_$*) $(FLOW_COMMON) flow/settings/$*.tcl \
+	  --inputs build/$*/synth.v $(SDC_$*) $(FLOW_COMMON) $(SETTINGS) \
 	    flow/floorplan_$*.tcl flow/pdn_$*.tcl flow/pins.tcl flow/scan_swap.tcl flow/checks.tcl \
 	    $(if $(filter rfp,$*),build/rfp_slice/rfp_slice.lef build/rfp_slice/rfp_slice_SS.lib build/rfp_slice/rfp_slice_FF.lib) \
 	  --outputs build/$*/floorplan.odb \
@@ -55,7 +57,7 @@ rfp-floorplan: rfp-synth rfp_slice-abstract
 # placement
 %-gplace: %-floorplan
 	$(STAMP) --stamp build/$*/gplace.stamp --log build/$*/gplace.log \
-	  --inputs build/$*/floorplan.odb $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/gplace.tcl flow/checks.tcl \
+	  --inputs build/$*/floorplan.odb $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) $(SETTINGS) flow/gplace.tcl flow/checks.tcl \
 	  --outputs build/$*/gplace.odb \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) $(OPENROAD) flow/gplace.tcl
 
@@ -63,19 +65,19 @@ rfp-floorplan: rfp-synth rfp_slice-abstract
 rfp-stitch: rfp_slice-stitch
 %-stitch: %-gplace
 	$(STAMP) --stamp build/$*/stitch.stamp --log build/$*/stitch.log \
-	  --inputs build/$*/gplace.odb $(FLOW_COMMON) flow/settings/$*.tcl flow/scan_stitch.tcl \
+	  --inputs build/$*/gplace.odb $(FLOW_COMMON) $(SETTINGS) flow/scan_stitch.tcl \
 	    $(if $(filter rfp,$*),build/rfp_slice/scan_chains.rpt) \
 	  --outputs build/$*/scan.odb build/$*/scan_chains.rpt \
 	  -- env LEVEL=$* OUT=build/$* $(OPENROAD) flow/scan_stitch.tcl
 
 %-place: %-stitch
 	$(STAMP) --stamp build/$*/place.stamp --log build/$*/place.log \
-	  --inputs build/$*/scan.odb $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/place.tcl flow/checks.tcl flow/report_timing.tcl \
+	  --inputs build/$*/scan.odb $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) $(SETTINGS) flow/place.tcl flow/checks.tcl flow/report_timing.tcl \
 	  --outputs build/$*/place.odb build/$*/place.def build/$*/place_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=place $(OPENROAD) flow/place.tcl
 
 # clock tree, global route, detailed route, timing ECO, route fix, fill and the final database
-BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/checks.tcl flow/clock_report.tcl flow/report_timing.tcl
+BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) $(SETTINGS) flow/settings/$*_route.tcl flow/checks.tcl flow/clock_report.tcl flow/report_timing.tcl
 
 %-cts: %-place
 	$(STAMP) --stamp build/$*/cts.stamp --log build/$*/cts.log \
@@ -91,7 +93,7 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_r
 
 %-route: %-grt
 	$(STAMP) --stamp build/$*/route.stamp --log build/$*/route.log \
-	  --inputs build/$*/grt.odb $(FLOW_COMMON) flow/settings/$*.tcl flow/settings/$*_route.tcl flow/route.tcl \
+	  --inputs build/$*/grt.odb $(FLOW_COMMON) $(SETTINGS) flow/settings/$*_route.tcl flow/route.tcl \
 	  --outputs build/$*/route.odb build/$*/route_drc.rpt \
 	  -- env LEVEL=$* OUT=build/$* $(OPENROAD) flow/route.tcl
 
@@ -106,7 +108,7 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl flow/settings/$*_r
 # by routing their nets again
 %-fix: %-eco
 	$(STAMP) --stamp build/$*/fix.stamp --log build/$*/fix.log \
-	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) flow/settings/$*.tcl \
+	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) $(SETTINGS) \
 	    flow/settings/$*_route.tcl flow/settings/$*_fix.tcl flow/checks.tcl flow/global_route.tcl \
 	    flow/slew_fix.tcl flow/route_fix.tcl flow/route_fix.py \
 	  --outputs build/$*/fix.odb build/$*/fix_drc.rpt \
@@ -150,3 +152,4 @@ rfp_slice-abstract: rfp_slice-$(SLICE_VIEWS)
 
 clean-flow:
 	rm -rf build/rfp_slice build/rfp
+

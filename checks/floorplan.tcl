@@ -368,9 +368,10 @@ if {$level eq "rfp_slice"} {
       incr wrong_orientation
       miss "sideband SRAM [$inst getName] is not at the band's east end"
     }
-    if {[pin_side $inst] ne "west"} {
+    # mirrored, so that the pins face east to the result column
+    if {[$inst getOrient] ne "MY" || [pin_side $inst] ne "east"} {
       incr wrong_orientation
-      miss "sideband SRAM [$inst getName] has its pins facing [pin_side $inst], away from the band's logic"
+      miss "sideband SRAM [$inst getName] is [$inst getOrient] with its pins facing [pin_side $inst], not MY facing the result column"
     }
   }
   if {$side_count != 2} { miss "$side_count sideband SRAMs of $side_master, not 2" }

@@ -4,7 +4,10 @@ Fluorspar-RFP design review
 The plan was reviewed before any design work, against the requirements alone,
 by reviewers who had no part in it. They worked concrete cases through the plan
 and reported only faults they could show. A second reading of the plan and the
-requirements added two more cases (R2-1 and R2-2). Each row gives the failing
+requirements added two more cases (R2-1 and R2-2). A third reading, of the
+requirements and the plan only, took the floorplan change of run 80 (lane
+drivers above the lower slices' pins, mirrored sideband register files, split
+window leaves and the repair margins) and added R3-1 to R3-9. Each row gives the failing
 case, the fix that is now in the plan or the interface document, and the test
 or run that must show it. Test names are the testbench runs (``+test=NAME``)
 listed in the testbench's test plan.
@@ -157,3 +160,77 @@ listed in the testbench's test plan.
        slices have left reset.
      - A row and an install offered from the first cycle after every reset,
        each of which must produce its result or its write.
+   * - R3-1
+     - serious
+     - The global route's setup margin was 10 ps, but the plan's own figures
+       read the slices' result lanes about 30 ps better there than
+       extracted, so a result lane repaired to +10 ps reads about -20 ps at
+       sign-off, and for slices 2 and 3 only the band's wire can make it up.
+     - For the global route's setup repair the slices' output arcs are
+       derated 1.15 in place of 1.05 (about 20 ps more on the result lanes).
+     - Run 80 and the next full run: the ``from_slice`` class at global
+       route against sign-off's timing.
+   * - R3-2
+     - serious
+     - The 50 ps gate on the tree's estimated clock slew was justified by a
+       ratio of an SS estimate to a TT route, which says nothing of the
+       routed SS slew.
+     - The plan now gives run 79's routed figures for its worst pin (54.9 ps
+       estimated at SS, 68.9 ps routed at SS, 62.2 ps routed at TT), so TT
+       routed is about 1.13 times the estimate and the gate leaves about
+       3 ps under the limit. Sign-off judges the limit at TT.
+     - Sign-off clocks check (slew at TT) on run 80 and the next full run.
+   * - R3-3
+     - minor
+     - The gate reads only register clock pins, not every pin of the tree
+       (gate clock pins, leaf-copy inputs, SRAM and slice pin buffers).
+     - Not changed. Sign-off's limit is on register clock pins; the other
+       pins are listed as a weakness and read in the run record.
+     - Open.
+   * - R3-4
+     - minor
+     - The output spans of the lower slices are driven by the slice's own
+       output cells, which the slice's constraints size for 5 fF, while the
+       span is about 120 um of M7 and a BUFx12f input.
+     - Not changed in this pass. The slice's timing views carry the load
+       tables, so the top times the real load, and the result lanes have the
+       derate above. A slice load for its output pins is left open.
+     - Open; the ``from_slice`` class in the run records.
+   * - R3-5
+     - minor
+     - The stage budgets sum to 865 ps against 863, and the slice's input
+       share is 2 ps short of the 545 ps its request path needs.
+     - Not changed: the slice meets its 320 ps input budget in sign-off's
+       timing (run 44), and the top's share is held by the lane drivers.
+     - Sign-off slack at both levels.
+   * - R3-6
+     - minor
+     - The ECO's hold margin of 5 ps is below the 4 to 6 ps by which flat
+       timing reads hold worse inside a slice.
+     - The margin is 6 ps.
+     - Flat timing at FF on the next full run.
+   * - R3-7
+     - minor
+     - The plan counted 509 lane drivers a slice and left the reset pins
+       out.
+     - The reset pins get lane drivers too, and the plan says why: without
+       them the slices' reset registers stood in the channel and drew the
+       clock tree's root there. The install writes lost theirs (global route
+       overflow, run 80), so the count is 434 a slice, 868 in all.
+     - The floorplan stage's count (868) and the channel check of the
+       floorplan script.
+   * - R3-8
+     - minor
+     - With the sideband files mirrored, their write data (128 nets from the
+       row registers west of them) must cross or go round the files.
+     - Not changed: the read data and result registers are the larger group
+       on the east side, and trial 74 with this orientation routed without a
+       marker before its ECO.
+     - Route and ECO markers of run 80.
+   * - R3-9
+     - minor
+     - The ECO's slew margin of 10% is below the 20% used at placement for
+       nets that are still estimated.
+     - Not changed: the route fix stage reads every pin on extracted wires
+       after the ECO and puts a repeater on each one over the limit.
+     - Sign-off electrical check on run 80 and the next full run.

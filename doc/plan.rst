@@ -415,10 +415,61 @@ and 3 face the 10 um channel between the slice rows. The channels are 9.72 um
 runs from the APB and register logic at the west end, through the row
 registers and hashes under their pins, the probe generators and the dispatch
 in the middle, to the retire unit and the sideband register files at the east
-end beside the result pins. The dispatch registers that drive the request
+end beside the result pins. The register files are mirrored, so that their
+pins, which the kit puts on the west edge on M4, face east to the result
+registers in the column left free beside them. Unmirrored, their read data
+and half their write data turned back east over them, and the router left
+M6 shorts at the low file's west edge in every ECO (8 of 9 markers in run
+79). The dispatch registers that drive the request
 lanes are held in a fence at the band's south edge above the vertical channel,
-because their wires to slices 2 and 3 cross slice 1, where no buffer can
+because their wires to slices 2 and 3 cross slice 0 or 1, where no buffer can
 stand, and must leave from the shortest point.
+
+The lower slices are reached over the upper ones on M7, not down the
+vertical channel, because the channel cannot carry their wires. Each lower
+slice has 528 signal pins on its north edge (436 request and install
+inputs, 73 credit, result and ``wr_done`` outputs, clock, reset and 17 scan
+pins), and the install port adds 79 wires up the channel, so the channel
+would need about 1,135 vertical tracks. ``scripts/channel_tracks.tcl`` counts
+them on the floorplan after the power grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - M3
+     - M5
+     - M7
+   * - vertical channel (9.72 um)
+     - 270
+     - 194
+     - 133
+   * - over an upper slice (152.28 um)
+     - blocked
+     - blocked
+     - 2,107
+
+The channel's 597 tracks fall short of the need by half before any buffer
+in the channel takes its pin access, while M7 over an upper slice carries
+a lower slice's 528 pins on a quarter of its free tracks. Every request,
+reset, credit, result and ``wr_done`` pin of a lower slice (434 a slice, 868
+in all) therefore gets a BUFx12f_ASAP7_75t_SL in the band's lowest sixteen
+rows, placed by the floorplan script straight above the pin (within 2 um,
+or the stage fails), with neighbouring pins starting in different rows so
+that their via stacks spread. Without one on the reset pins, the reset
+registers of slices 2 and 3 were placed in the channel beside their pins,
+which drew the root of the top's clock tree down the vertical channel (the
+first try of run 80). The install writes are left to the router: they have
+about 190 ps to spare, and with drivers of their own their horizontal runs
+moved from the channel into the band, whose global route then ended 50
+extra passes with 146 gcells over capacity (run 80). An input's buffer
+drives the pin, and an output's buffer takes all the pin's loads, so each
+wire over the upper slice is a single straight M7 span of about 120 um
+from one strong driver. The spans are kept from repair (the nets are marked
+not to be touched), while repair sizes and buffers the band's wires on
+either side. Run 79 had shown the cause: the repair had left a BUFx4 on the
+span of ``req_pos[187]`` into slice 2 (-6.0 ps at sign-off), and a BUFx12f
+on that same extracted wire gained 27 ps.
 
 Slices stand flush with the die edges, so a die pin facing a slice cannot be
 reached. The pins therefore sit in windows on the band's edges: rows on the
@@ -454,9 +505,12 @@ registers meet the slices' mean register arrival, which the slice's timing
 views record, lie within half a buffer's delay of it, or pass it. A register that
 the tree builder left more than 30 um from its leaf's driver moves to the
 nearest register leaf, the leaves behind the window's entry gates are split
-into groups no wider than 50 um, each with a buffer, and each sideband SRAM
+into groups no wider than 30 um, each on a copy of the leaf buffer fed from
+the same net (so the split adds no level), and each sideband SRAM
 clock pin gets a buffer of its own fed from above a register leaf, as in
-the slice.
+the slice. The tree stage fails if any register clock pin reads over 50 ps
+of slew at SS on its estimates, since routing adds about 13% (see the
+repair margins).
 
 RTL freeze
 ----------
@@ -593,6 +647,68 @@ levels counts in full.
 An SRAM read starts from the derated 240 ps clock-to-output, so the bit test
 and the result lane mux have 863 - 240 - 20 - 20 = 580 ps, after 20 ps of OCV
 and 20 ps for the setup of the result lane register.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each stage repairs against the parasitics it has, and those read better than
+the extraction after detailed routing. So each repair aims past the sign-off
+limit by a margin that covers what the next stages will lose, and sign-off
+is expected to keep part of it. The margins of the top are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stage
+     - margin
+     - reason
+   * - setup
+     - placement
+     - 0 ps
+     - wires are estimated from placement alone, and the clock is ideal
+   * - setup
+     - global route
+     - 10 ps, and the slices' output arcs derated 1.15 in place of 1.05
+     - on the fitted capacitance the global route still reads the top's
+       registers about 10 ps and the slices' result lanes about 30 ps
+       better than the extraction (run 79); the derate adds about 20 ps to
+       the result lanes alone
+   * - setup
+     - ECO
+     - 20 ps, then Vt swaps to 10 ps
+     - the nets that the ECO touches are estimated, not extracted, until its
+       own reroute
+   * - hold
+     - clock tree and global route
+     - 10 ps
+     - hold buffers go in before the wires are known
+   * - hold
+     - ECO
+     - 6 ps
+     - on extracted wires, the flat timing of the hierarchy reads hold 4 to
+       6 ps worse inside a slice than the slice alone
+   * - signal slew and capacitance
+     - placement, global route, ECO
+     - 20%, 25%, 10%
+     - the top's long wires grew most from estimate to route (106 pins over
+       the limit on run 48's routed top)
+   * - clock slew
+     - clock tree
+     - gated leaves no wider than 30 um, registers within 30 um of their leaf
+       buffer, and at most 50 ps at SS on the tree stage's estimates (the
+       stage fails over it)
+     - on run 79 the worst register clock pin read 54.9 ps at SS on the
+       tree stage's estimates and 68.9 ps at SS and 62.2 ps at TT routed,
+       so TT routed is about 1.13 times the estimate and 50 ps leaves about
+       3 ps under the 60 ps limit
+
+The estimates themselves are brought near the extraction first. At the top
+the per-layer wire capacitance is fitted to the extraction of a routed top
+(``scripts/fit_layer_rc.py``, fitted on run 79), since the platform's values
+read M6 46% and M4 17% low there, and the nets of the worst paths came out
+12 to 17% short of their extracted capacitance. The slice keeps the
+platform's values, which sum within 4% of its extraction.
 
 Port budgets at the top
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -177,54 +177,111 @@ proc split_points {points limit} {
   return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
     [split_points [lrange $sorted $half end] $limit]]
 }
+# A copy of a leaf buffer, fed from the same net, takes a group of its registers.
+proc leaf_copy {driver group name x y} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach point $group {
+    set iterm [sta::sta_to_db_pin [lindex $point 0]]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# A leaf net's register clock pins as {pin x y}, or nothing where the net
+# drives anything else. The tree builder's dummy loads stay on the net.
+proc leaf_points {net timing_pin} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    }
+    if {![dict exists $timing_pin $iterm]} { error "leaf: no timing pin for [[$iterm getInst] getName]/CLK" }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list [dict get $timing_pin $iterm] $x $y]
+  }
+  return $points
+}
+
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points { set x [expr {$x + [lindex $point 1]}]; set y [expr {$y + [lindex $point 2]}] }
+  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# A register's name from the database holds escaped brackets that get_pins
+# reads as a pattern: named so, run 53's groups found no pins, and no
+# buffer was placed. The timing pins are therefore found from the database
+# pins of the registers' clock pins.
+set timing_pin [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set timing_pin [sta::sta_to_db_pin $pin] $pin
+}
+
 if {[info exists gated_leaf_span]} {
   set limit [expr {round($gated_leaf_span * 1000)}]
   set split 0
   set groups 0
-  # A register's name from the database holds escaped brackets that get_pins
-  # reads as a pattern: named so, run 53's groups found no pins, and no
-  # buffer was placed. The timing pins are therefore found from the database
-  # pins of the registers' clock pins.
-  set timing_pin [dict create]
-  foreach pin [all_registers -clock_pins] {
-    dict set timing_pin [sta::sta_to_db_pin $pin] $pin
-  }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set points {}
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst]; continue }
-      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        incr others
-        continue
-      }
-      if {![dict exists $timing_pin $iterm]} { error "gated leaf: no timing pin for [[$iterm getInst] getName]/CLK" }
-      lassign [$iterm getAvgXY] found x y
-      lappend points [list [dict get $timing_pin $iterm] $x $y]
-    }
-    if {$driver eq "" || $others > 0 || [llength $points] < 2} continue
+    set driver [net_driver $net]
+    # Counted as other sinks, the tree builder's dummy loads kept a window
+    # entry's leaf of 10 registers over 63 um whole, at 62.2 ps of slew at
+    # TT (run 79), so leaf_points passes over them.
+    set points [leaf_points $net $timing_pin]
+    if {$driver eq "" || [llength $points] < 2} continue
     if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
     if {[regexp {^BUF} [[$driver getMaster] getName]] && [ungated_leaf $driver]} continue
     lassign [span_of $points] width height
     if {$width + $height <= $limit} continue
     incr split
-    foreach group [split_points $points $limit] {
-      set x 0.0
-      set y 0.0
-      foreach point $group { set x [expr {$x + [lindex $point 1]}]; set y [expr {$y + [lindex $point 2]}] }
+    # Below the gate's own tree each group gets a copy of the leaf buffer,
+    # fed from the same net, so that the split adds no level. Run 80's first
+    # trial put a BUFx4 after the leaf buffer instead, and those registers
+    # came 55 ps after the top's mean.
+    set clone [regexp {^BUF} [[$driver getMaster] getName]]
+    set parts [split_points $points $limit]
+    set first 1
+    foreach group $parts {
+      lassign [centre_of $group] x y
+      if {$clone && $first} {
+        $driver setLocation $x $y
+        set first 0
+        continue
+      }
       set name gated_leaf_[incr groups]
-      insert_buffer -buffer_cell $gated_leaf_buffer -load_pins [lmap point $group {lindex $point 0}] \
-        -buffer_name $name -net_name ${name}_net \
-        -location [list [expr {$x / [llength $group] / 1000.0}] [expr {$y / [llength $group] / 1000.0}]]
+      if {$clone} {
+        leaf_copy $driver $group $name $x $y
+      } else {
+        insert_buffer -buffer_cell $gated_leaf_buffer -load_pins [lmap point $group {lindex $point 0}] \
+          -buffer_name $name -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      }
     }
-    set moved 0
-    foreach point $points {
-      if {[[[sta::sta_to_db_pin [lindex $point 0]] getNet] getName] ne [$net getName]} { incr moved }
+    set nets {}
+    foreach group $parts {
+      set group_nets [lsort -unique [lmap point $group {[[sta::sta_to_db_pin [lindex $point 0]] getNet] getName}]]
+      if {[llength $group_nets] != 1} { error "gated leaf: a group of [$net getName] lies on [llength $group_nets] nets" }
+      lappend nets {*}$group_nets
     }
-    if {$moved != [llength $points]} {
-      error "gated leaf: [$net getName] keeps [expr {[llength $points] - $moved}] of its [llength $points] registers"
+    if {[llength [lsort -unique $nets]] != [llength $parts] || (!$clone && [$net getName] in $nets)} {
+      error "gated leaf: [$net getName] was not split into [llength $parts] nets"
     }
     puts [format "gated leaf: %s, %d registers over %.1f um, split in %d" [$net getName] [llength $points] \
       [expr {($width + $height) / 1000.0}] [llength [split_points $points $limit]]]
@@ -329,6 +386,52 @@ if {[info exists gate_trim_buffer]} {
     if {$inserted == 0} break
     estimate_parasitics -placement
   }
+}
+
+# slow leaves
+# The tree builder's leaves are not built to the clock slew limit: on run
+# 80's second try an ungated leaf read 52.8 ps at SS here, over the tree's
+# target. Where the settings give a leaf target, a register leaf over it
+# is split in two by location, the half farther from its buffer on a copy
+# of that buffer, until none is over or three rounds have passed.
+if {[info exists leaf_slew_target]} {
+  set_propagated_clock [all_clocks]
+  set copies 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set slow {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      set points [leaf_points $net $timing_pin]
+      if {[llength $points] < 2} continue
+      set worst 0.0
+      foreach point $points { set worst [expr {max($worst, [get_property [lindex $point 0] slew_max])}] }
+      if {$worst > $leaf_slew_target} { lappend slow [list $driver $points $worst] }
+    }
+    if {[llength $slow] == 0} break
+    foreach entry $slow {
+      lassign $entry driver points worst
+      lassign [span_of $points] width height
+      set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+      set half [expr {[llength $sorted] / 2}]
+      set near [lrange $sorted 0 [expr {$half - 1}]]
+      set far [lrange $sorted $half end]
+      lassign [$driver getLocation] x y
+      lassign [centre_of $near] near_x near_y
+      lassign [centre_of $far] far_x far_y
+      if {abs($far_x - $x) + abs($far_y - $y) < abs($near_x - $x) + abs($near_y - $y)} {
+        lassign [list $far $near] near far
+        lassign [centre_of $far] far_x far_y
+      }
+      set name slow_leaf_[incr copies]
+      leaf_copy $driver $far $name $far_x $far_y
+      puts [format "slow leaf: %s, %.1f ps over %d registers, %d moved to %s" [$driver getName] $worst \
+        [llength $points] [llength $far] $name]
+    }
+  }
+  puts "slow leaf: $copies copies in [expr {min($round, 3)}] rounds"
 }
 
 # slice branch
@@ -568,3 +671,13 @@ report_clock_arrivals $out/cts_clock.rpt
 report_clock_skew -setup
 report_clock_skew -hold
 source flow/report_timing.tcl
+
+# Routing raises the tree's slew, so a tree over its target here would miss
+# the 60 ps limit at sign-off, and the stage fails.
+if {[info exists clock_slew_target]} {
+  lassign [worst_clock_slew] slew pin
+  if {$slew > $clock_slew_target} {
+    error [format "clock slew %.1f ps at %s, over the tree's target of %.1f ps at SS" $slew $pin $clock_slew_target]
+  }
+  puts [format "clock slew: %.1f ps at %s, within the tree's target of %.1f ps at SS" $slew $pin $clock_slew_target]
+}

@@ -60,3 +60,39 @@ proc release_grid_ceiling {} {
   set level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
   [ord::get_db_block] setMaxRoutingLayer $level
 }
+
+# The strips between each block's outline and its obstruction on its west
+# and east edges, shut on the given layers
+proc shut_block_edges {layers} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set shut 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set low {}
+    set high {}
+    foreach obstruction [$master getObstructions] {
+      lappend low [$obstruction xMin]
+      lappend high [$obstruction xMax]
+    }
+    if {[llength $low] == 0} continue
+    set west [tcl::mathfunc::min {*}$low]
+    set east [expr {[$master getWidth] - [tcl::mathfunc::max {*}$high]}]
+    if {[$inst getOrient] in {MY R180 MXR90 R270}} { lassign [list $east $west] west east }
+    foreach name $layers {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} { error "no layer $name for the block edge strips" }
+      if {$west > 0} {
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $west}] [$box yMax]
+        incr shut
+      }
+      if {$east > 0} {
+        odb::dbObstruction_create $block $layer [expr {[$box xMax] - $east}] [$box yMin] [$box xMax] [$box yMax]
+        incr shut
+      }
+    }
+  }
+  puts "block edges: $shut strips shut on $layers"
+}

@@ -17,42 +17,12 @@ set_propagated_clock [all_clocks]
 # 1's west edge, a short that 20 passes did not mend. Where the settings
 # name layers, the strip between each block's outline and its obstruction on
 # its west and east edges is shut on them.
+source flow/global_route.tcl
 if {[info exists block_edge_layers]} {
-  set tech [ord::get_db_tech]
-  set block [ord::get_db_block]
-  set shut 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set box [$inst getBBox]
-    set low {}
-    set high {}
-    foreach obstruction [$master getObstructions] {
-      lappend low [$obstruction xMin]
-      lappend high [$obstruction xMax]
-    }
-    if {[llength $low] == 0} continue
-    set west [tcl::mathfunc::min {*}$low]
-    set east [expr {[$master getWidth] - [tcl::mathfunc::max {*}$high]}]
-    if {[$inst getOrient] in {MY R180 MXR90 R270}} { lassign [list $east $west] west east }
-    foreach name $block_edge_layers {
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL"} { error "no layer $name for the block edge strips" }
-      if {$west > 0} {
-        odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $west}] [$box yMax]
-        incr shut
-      }
-      if {$east > 0} {
-        odb::dbObstruction_create $block $layer [expr {[$box xMax] - $east}] [$box yMin] [$box xMax] [$box yMax]
-        incr shut
-      }
-    }
-  }
-  puts "block edges: $shut strips shut on $block_edge_layers"
+  shut_block_edges $block_edge_layers
 }
 
 # Without -allow_congestion the router stops on any overflow left after its iterations.
-source flow/global_route.tcl
 route_globally $out/grt_congestion.rpt
 
 # repair
@@ -62,7 +32,18 @@ if {![info exists grt_slew_margin]} { set grt_slew_margin 10 }
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
 if {$grt_setup_repair} {
   if {![info exists grt_setup_args]} { set grt_setup_args {} }
-  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" {*}$grt_setup_args
+  if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
+  # The paths from the slices' outputs read better here than extracted by
+  # more than the margin, so for this repair alone the slices' output arcs
+  # are slowed by a further share.
+  if {[info exists grt_block_output_derate]} {
+    set_timing_derate -cell_delay -late $grt_block_output_derate [get_lib_cells -quiet */rfp_slice]
+  }
+  repair_timing -setup -setup_margin $grt_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" {*}$grt_setup_args
+  # back to the environment's late derate
+  if {[info exists grt_block_output_derate]} {
+    set_timing_derate -cell_delay -late 1.05 [get_lib_cells -quiet */rfp_slice]
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -global -left 1 -right 1

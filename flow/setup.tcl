@@ -53,6 +53,8 @@ proc read_constraints {sdc} {
 
   # wires, with the clock on M5 rather than the platform's average
   source $platform/setRC.tcl
+  global layer_rc_file
+  if {[info exists layer_rc_file]} { source $layer_rc_file }
   set_wire_rc -clock -layer $clock_wire_layer
 
   foreach pattern $dont_use_cells {

@@ -7,6 +7,12 @@ set blackbox_modules {rfp_slice}
 # constraints: inputs bounded by set_max_delay alone
 set async_inputs {rst_n apb_presetn}
 
+# wires
+# The platform's per-layer capacitance reads 12 to 17% low on the nets of the
+# top's worst paths (M6 by 46%, M4 by 17%), so the top's estimates take the
+# capacitance fitted to its own extraction (run 79).
+set layer_rc_file flow/settings/rfp_layer_rc.tcl
+
 # floorplan
 set band_height 40.0
 set slice_channel 10.0
@@ -21,6 +27,9 @@ set macro_halo {2.0 1.08}
 set tap_distance 40
 set dispatch_width 48.0
 set dispatch_depth 6.48
+set lane_driver BUFx12f_ASAP7_75t_SL
+set lane_driver_rows 16
+set lane_driver_reach 2.0
 
 # placement
 set place_density 0.55

@@ -4,7 +4,7 @@
 # the slice branch's clock about 30 ps apart from the extraction (run 53),
 # so the repair aims 20 ps past zero.
 set eco_setup_margin 20
-set eco_hold_margin 5
+set eco_hold_margin 6
 # Run 40 left 58 pins over the 320 ps slew limit at SS on the routed top,
 # most of them on long wires that the global route's estimate had shorter.
 set eco_slew_margin 10

@@ -13,9 +13,15 @@ set branch_tolerance 10.0
 # gated leaves over up to 124 um (103.4 ps) and 79 ps between the slice pins.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set leaf_reach 30.0
-set gated_leaf_span 50.0
+# Run 80's window leaves of up to 50 um wound round the sideband SRAMs and
+# read 49 ps at SS, so they are split at 30 um.
+set gated_leaf_span 30.0
 set gated_leaf_buffer BUFx4_ASAP7_75t_L
 set slice_pin_tolerance 10.0
+# Routed, run 79's tree read 62.2 ps at TT at the pin that its placement
+# estimate put at 54.9 ps at SS, so the tree must reach 50 ps at SS here.
+set clock_slew_target 50.0
+set leaf_slew_target 45.0
 # slice branch repeaters, at most this far apart, and the height above the
 # lower slices' pins of the one in their channel
 set slice_branch_reach 80.0
@@ -43,6 +49,14 @@ set grid_ceiling 1
 set gcell_size 0.57
 set pin_row_reach 0.27
 set grt_setup_repair 1
+# On the fitted capacitance, global route still reads the top's registers
+# about 10 ps and the slices' result lanes about 30 ps better than their
+# extraction after detailed routing (run 79's databases), so repair aims past zero.
+set grt_setup_margin 10
+# The result lanes read about 20 ps more, so the slices' output arcs are
+# derated 1.15 against sign-off's 1.05 for the setup repair, about 20 ps on
+# their 200 ps from clock to output.
+set grt_block_output_derate 1.15
 # long nets onto the upper layers by their resistance (see the global route)
 set grt_resistance_aware 1
 # The slices' side strips outside their obstruction are shut on M6, where
