@@ -1,4 +1,4 @@
-# Usage: [SLICE_NETLIST=build/rfp_slice/final.v SLICE_PARASITICS=build/rfp_slice/final TOP_NETLIST=build/rfp/final.v TOP_PARASITICS=build/rfp/final] sta -no_init -exit -threads 4 checks/flat_timing.tcl
+# Usage: [SLICE_NETLIST=build/rfp_slice/final.v SLICE_PARASITICS=build/rfp_slice/final TOP_NETLIST=build/rfp/final.v TOP_PARASITICS=build/rfp/final FUNC_SDC=constraints/rfp_func.sdc SHIFT_SDC=constraints/rfp_shift.sdc] sta -no_init -exit -threads 4 checks/flat_timing.tcl
 
 set check_name flat_timing
 source checks/common.tcl
@@ -6,7 +6,7 @@ run_each {{func SS} {func FF} {shift SS} {shift FF}} "no negative slack through 
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set sdc [require_file constraints/rfp_$mode.sdc]
+set sdc [require_file [env_or [string toupper $mode]_SDC constraints/rfp_$mode.sdc]]
 
 set copies [load_level rfp $corner]
 require_annotation

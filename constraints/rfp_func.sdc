@@ -28,8 +28,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]
 
+# The ECO revision's constraints set these two budgets before reading this file.
+if {![info exists row_input_budget]} { set row_input_budget 355 }
+if {![info exists result_output_budget]} { set result_output_budget 355 }
+
 # rows
-set_input_delay {*}$core -max 355 [get_ports {row_valid row_data[*]}]
+set_input_delay {*}$core -max $row_input_budget [get_ports {row_valid row_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {row_valid row_data[*]}]
 set_output_delay {*}$core -max 355 [get_ports row_ready]
 set_output_delay {*}$core -min 0 [get_ports row_ready]
@@ -37,7 +41,8 @@ set_output_delay {*}$core -min 0 [get_ports row_ready]
 # results
 set_input_delay {*}$core -max 355 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
-set_output_delay {*}$core -max 355 [get_ports {res_valid res_sideband[*] res_pass res_hit[*]}]
+set_output_delay {*}$core -max $result_output_budget [get_ports {res_valid res_sideband[*] res_pass res_hit[*]}]
+unset row_input_budget result_output_budget
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_sideband[*] res_pass res_hit[*]}]
 
 # install

@@ -6,6 +6,7 @@ source flow/checks.tcl
 source flow/settings/${level}_route.tcl
 source flow/settings/${level}_eco.tcl
 source flow/global_route.tcl
+source flow/eco_common.tcl
 read_timing_views
 read_db $out/route.odb
 set ::clock_tree_built 1
@@ -18,13 +19,6 @@ if {![info exists eco_setup_trigger]} { set eco_setup_trigger 0 }
 if {![info exists eco_hold_trigger]} { set eco_hold_trigger 0 }
 if {![info exists eco_rounds]} { set eco_rounds 1 }
 if {![info exists eco_enabled]} { set eco_enabled 1 }
-
-# Unsorted, the paths come one per group, so the first is not the worst.
-proc worst {delay corner} {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
-  if {[llength $paths] == 0} { return 0.0 }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
-}
 
 # Extracts the wires as they stand and says whether a repair is needed.
 # Extraction drops the router's patches from the wires in memory, so the
@@ -211,18 +205,7 @@ proc repair_and_reroute {round} {
 
   # The unchanged cells are locked around legalization, so that only the
   # resized ones can move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  legalize_changed $masters
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -280,20 +263,6 @@ if {[info exists eco_vt_margin]} {
   # A swapped cell marks its nets for the global router, which must be set up first.
   route_globally $out/eco_vt_congestion.rpt
   global_route -start_incremental
-  proc swap_to_slvt {cell} {
-    set inst [sta::sta_to_db_inst $cell]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
-    }
-    if {![regsub {_ASAP7_75t_L$} [get_property $cell ref_name] {_ASAP7_75t_SL} faster]} { return 0 }
-    set library [get_lib_cells -quiet */$faster]
-    if {[llength $library] == 0} { return 0 }
-    set ::vt_original([get_full_name $cell]) [get_lib_cells -of_objects $cell]
-    set ::vt_inst([get_full_name $cell]) $inst
-    replace_cell $cell [lindex $library 0]
-    return 1
-  }
   set swapped 0
   for {set round 0} {$round < 40} {incr round} {
     set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 100 -endpoint_path_count 1 \
@@ -308,27 +277,8 @@ if {[info exists eco_vt_margin]} {
     }
     if {$swapped == $before} break
   }
-  # swaps that cost hold are taken back
-  set restored 0
-  for {set round 0} {$round < 20} {incr round} {
-    set before $restored
-    foreach scene {FF SS} {
-      foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-        foreach pin [[$end path] pins] {
-          set cell [get_cells -quiet -of_objects $pin]
-          if {[llength $cell] != 1 || ![info exists ::vt_original([get_full_name $cell])]} continue
-          replace_cell $cell $::vt_original([get_full_name $cell])
-          unset ::vt_original([get_full_name $cell])
-          incr restored
-        }
-      }
-    }
-    if {$restored == $before} break
-  }
-  foreach name [lsort [array names ::vt_original]] {
-    set inst $::vt_inst($name)
-    puts $swap_file "[$inst getName] [[$inst getMaster] getName]"
-  }
+  set restored [take_back_hold_swaps]
+  write_vt_swaps $swap_file
   puts [format "eco: vt swap, %d cells to SLVT (%d taken back for hold), setup SS %.1f ps, hold FF %.1f ps" \
     [array size ::vt_original] $restored [worst max SS] [worst min FF]]
 }

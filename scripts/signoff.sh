@@ -57,4 +57,10 @@ step scan_flush_rfp python3 checks/scan_flush.py --top rfp --chains 9 --netlist 
 step reset_xstate python3 checks/reset_xstate.py &
 wait
 
-summary signoff
+# The ECO revision is built on the base's final databases, and signed off
+# on its own steps even where the base has failed.
+base_status=0
+summary signoff || base_status=1
+bash scripts/signoff_eco.sh
+eco_status=$?
+exit $(( base_status | eco_status ))
