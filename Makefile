@@ -153,5 +153,6 @@ rfp_slice-abstract: rfp_slice-$(SLICE_VIEWS)
 clean-flow:
 	rm -rf build/rfp_slice build/rfp
 
-# the ECO revision
+# the ECO revision and the hand-off views
 include eco/eco.mk
+include flow/handoff.mk

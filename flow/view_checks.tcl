@@ -13,6 +13,32 @@
 # view_check_slews, and the model's scalar values are replaced by a table
 # over the input's transition.
 
+# Worst value of each check from one input, at the input slew as set:
+# {setup|hold.rise|fall} -> ps, with no entry for a check that no path times
+proc port_checks {port} {
+  set values [dict create]
+  foreach transition {rise fall} {
+    foreach {check delay} {setup max hold min} {
+      set worst ""
+      foreach end [find_timing_paths -${transition}_from $port -path_delay $delay \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        if {![$end is_check]} continue
+        # launched at the edge, with the capture clock's arrival from its own edge
+        set arrival [$end data_arrival_time]
+        set clock_arrival [$end target_clk_delay]
+        if {$check eq "setup"} {
+          set value [expr {($arrival - $clock_arrival + [$end margin]) * 1e12}]
+        } else {
+          set value [expr {($clock_arrival + [$end margin] - $arrival) * 1e12}]
+        }
+        if {$worst eq "" || $value > $worst} { set worst $value }
+      }
+      if {$worst ne ""} { dict set values $check.$transition $worst }
+    }
+  }
+  return $values
+}
+
 # values: dict of {pin setup|hold.rise|fall} -> list of values, one a slew
 proc measure_view_checks {clock_name slews} {
   set clock [get_clocks $clock_name]
@@ -29,25 +55,7 @@ proc measure_view_checks {clock_name slews} {
     set_input_transition $slew $inputs
     foreach port $inputs {
       set name [get_full_name $port]
-      foreach transition {rise fall} {
-        foreach {check delay} {setup max hold min} {
-          set worst ""
-          foreach end [find_timing_paths -${transition}_from $port -path_delay $delay \
-                         -group_path_count 1000 -endpoint_path_count 1] {
-            if {![$end is_check]} continue
-            # launched at the edge, with the capture clock's arrival from its own edge
-            set arrival [$end data_arrival_time]
-            set clock_arrival [$end target_clk_delay]
-            if {$check eq "setup"} {
-              set value [expr {($arrival - $clock_arrival + [$end margin]) * 1e12}]
-            } else {
-              set value [expr {($clock_arrival + [$end margin] - $arrival) * 1e12}]
-            }
-            if {$worst eq "" || $value > $worst} { set worst $value }
-          }
-          if {$worst ne ""} { dict lappend values [list $name $check.$transition] $worst }
-        }
-      }
+      dict for {check value} [port_checks $port] { dict lappend values [list $name $check] $value }
     }
   }
   return $values
