@@ -28,6 +28,7 @@ The records below explain the runs that changed the plan or the flow:
 * Ninth pass: the top on the measured views, and the sideband SRAM's pin edge (``ninth_pass.rst``)
 * Tenth pass: the last slew misses, the short at slice 1's edge, and trial 74 routed (``tenth_pass.rst``)
 * Eleventh pass: every stage run again from its inputs, and the top's placement (``eleventh_pass.rst``)
+* Twelfth pass: estimates against extraction, lane drivers, and the clock's leaves (``twelfth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -923,3 +924,13 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 0
      - 48,267
      - 6,298.3
+   * - 80
+     - rfp
+     - floorplan to global route in scratch clones, five tries (twelfth pass): lane drivers above the lower slices' pins, mirrored sideband SRAMs, fitted wire capacitance, window leaves on copies of their buffer; tries 2 to 4 ended global route over capacity (146 after 50 passes in try 2), try 5 (install writes without drivers, 868 drivers) routed with no overflow after 8 passes
+     - -30.8 at grt (fitted estimate)
+     - -172.6
+     - -8.1 at FF (grt)
+     - 0
+     - -
+     - 49,003
+     - 6,538.4

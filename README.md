@@ -19,7 +19,9 @@ slew fix and route fix (run 77) is in `runs/rfp_final.png`.*
 
 **Status: signed off at both levels on the build folder's databases; a
 clean checkout rebuilds the signed-off slice but not the signed-off top
-(open, runs 78 and 79).** On commit 7c1765a's flow and
+(open, runs 78 and 79). The top's flow has changed since (run 80) and has
+been judged at global route only; no `make signoff` has run on it.** On
+commit 7c1765a's flow and
 databases (the slice's from run 44; the top's from run 71 up to its ECO and
 run 77 from its route fix on), `make signoff` passed all 16 of its steps:
 `rfp_slice` and `rfp` each end **SIGNOFF PASS**, and every measurement
@@ -27,34 +29,34 @@ script passes (flat timing through the hierarchy, clock insertion and skew,
 SLVT share, utilization, scan flush of all 9 chains, four-state reset). The RTL is frozen (see the plan's RTL
 freeze section; three changes since, each with its reason).
 
-* Timing: setup 0 ps at SS in sign-off's timing (scan lockup latches, which
-  borrow time), hold +4.8 ps; flat timing through the hierarchy meets setup
-  and hold in both modes and both corners (setup 0.0 ps at SS, hold +4.5 ps
-  at FF).
-* Slew: the route fix stage now starts with a slew fix, which puts a
-  repeater halfway along each net with a pin over the 320 ps limit on the
-  ECO's extracted wires, beside a slice where the midpoint falls on one.
-  Run 71's three pins (up to 362.6 ps) took one each; the worst pin of the
-  top now reads 308.3 ps at SS, under the limit by 11.7 ps.
-* Routing: the route fix's first round, with the slew fix's split nets and
-  a keep-out on M7 over slice 1's west edge for the net whose via the
-  router had put inside the slice's obstruction, took the ECO's 23 markers
-  to 0. The 9 shorts over the low sideband SRAM cleared in that round
-  without a floorplan change; the mirrored-SRAM floorplan (trial 74) was
-  routed clean before its ECO but is not in the flow.
+* Run 79, the top as a clean checkout built it on 5ba933c's flow, failed
+  its signoff run on 6.0 ps of setup at two request lanes into slice 2 and
+  62.2 ps of clock slew at TT (limit 60) on three window registers; both
+  are pending rows (`runs/eleventh_pass.rst`).
+* Run 80 (`runs/twelfth_pass.rst`) changed the top's flow at the causes.
+  The estimates take per-layer capacitance fitted to the extraction of a
+  routed top, which cut the global route's optimism on the worst paths from
+  66 to 10 ps (top registers) and from 73 to 32 ps (the slices' results).
+  A BUFx12f stands in the band above each request, reset, credit and result
+  pin of slices 2 and 3, so the span over the upper slice has one strong
+  driver (47.5 ps for the worst lane against run 79's 160 ps). The sideband
+  SRAMs are mirrored with their pins east. Window clock leaves, which the
+  old split passed over whenever the tree builder hung a dummy load on
+  them, are split onto copies of their buffer, and the tree stage fails
+  over 50 ps of clock slew at SS. At global route the top reads -30.8 ps
+  on the fitted estimate with no overflow (run 79: -54.2 ps on the
+  optimistic one). Its detailed route, ECO and sign-off were not run in
+  full here.
+* The ECO revision (rows 445 ps, results 485 ps, install pins on the west
+  edge) is built by `make revision` on the base's final databases and
+  signed off by `make signoff` after the base. It has run only on run 79's
+  top: 264 cells moved (0.55%), frozen and equivalence checks pass, setup
+  -17.0 ps into slice 2, where the reroute moved neighbouring lane wires.
+  It is not signed off. `make handoff` writes each revision's views
+  (`doc/integration.rst`); only the base's were built, from run 79.
 * The top's DRC ran on the 173 of the die's 864 windows that the sign-off
   command draws; the rest of the die was not run. The sideband SRAMs
   (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
-* Reproduction: every stage of both levels was run again from its inputs
-  in an empty folder (run 78, `scripts/repro_stage.py`). All but one of the 25
-  wrote what the build folder holds, byte for byte apart from the dates in
-  the SPEF and the GDS; the one is the top's placement, whose mirroring pass turned 2
-  cells fewer than run 71's scratch run did. So a clean checkout builds the
-  signed-off slice, but not the signed-off top: run 79, the top's back end
-  from the placement that `make` gives, stopped in its ECO on EST-0104
-  (mended in 5ba933c); run again, its signoff run failed on 6.0 ps of
-  setup at two request lanes and 62.2 ps of clock slew at 3 register pins
-  at TT (`runs/eleventh_pass.rst`).
 
 The figures below come from commit 7c1765a's `make signoff` run (run 77 for
 the top, run 44 for the slice). Every figure that rests on the SRAM views is
@@ -91,53 +93,39 @@ an estimate, because those views are typical only.
 
 ## Open work
 
-* The signed-off top (runs 71 and 77) is not what `make` gives from a clean
-  checkout: its placement came from a scratch run that mirrored 2 cells
-  more than the stage does here (run 78), and from there the top's back
-  end takes another path. Run 79, that path on 5ba933c's flow, ends
-  SIGNOFF FAIL at the top on setup (-6.0 ps at SS, 2 endpoints, request
-  lanes into slice 2) and clock slew (62.2 ps at TT against 60, 3 register
-  pins); both are pending rows. Until a top built by `make` from the
-  committed files passes `make signoff`, the top's sign-off rests on the
-  build folder's databases of runs 71 and 77, not on the repository.
-* Margins are thin at the top: setup 0 ps in sign-off's timing (the scan
-  lockups borrow it), hold +4.8 ps, and the worst signal slew 11.7 ps under
-  its limit. The flow's final timing reaches 0 ps through 304 Vt swaps.
-* The clean route rests on one draw of the route fix (run 77). The 9 shorts
-  over the low sideband SRAM, whose 208 pins all sit on its west edge while
-  its read data and half of its write data go east, cleared when the round
-  routed the slew fix's nets with them; on run 71 the same round without
-  them left those shorts. The mirrored-SRAM floorplan (trial 74, scratch
-  folder, `runs/tenth_pass.rst`) routed with no marker before its ECO and
-  is not in the flow; its ECO was not finished.
-* The keep-out that the route fix puts over a block's edge, for a net that
-  shorts against the block's obstruction, has served one net only (runs 76
-  and 77).
-* The ECO's slice-branch balance can stop on EST-0104 (inconsistent
-  parasitics state) when it takes a delay buffer out and times the pins
-  again (trial 74); run 71's ECO took one out and went on. The ECO script
-  was not changed, since the slice's ECO stage reads it too.
+* The top's sign-off from a clean checkout: run 79 failed it (pending rows
+  rfp:slack and rfp:clocks), and the flow of run 80 has not yet been taken
+  through detailed routing, ECO and `make signoff` in one run from an empty
+  build folder. Until then the top's sign-off rests on the build folder's
+  databases of runs 71 and 77, not on the repository.
+* The global route's estimate still reads the slices' result lanes about
+  30 ps better than their extraction on the fitted capacitance; the global
+  route's repair derates the slices' output arcs for it, which was judged
+  at global route only. Dense M7 lanes with close neighbours keep about
+  half their coupling out of any per-layer value.
+* The lower slices' output pins are driven by the slice's own output cells,
+  which its constraints size for 5 fF, into about 120 um of M7 and a lane
+  driver.
+* The clock slew gate of the tree stage reads register clock pins only, not
+  every pin of the tree.
+* The ECO revision's reroute disturbs neighbouring lane wires (-17.0 ps on
+  run 79's top); it has not run on a base that signs off, and no revision
+  level has a signoff run.
 * The top's DRC passes on the windows that the sign-off command drew (173
   of 864); the rest of the die was not run.
-* The global route's estimate reads 55 to 64 ps better than the extracted
-  wires after detailed routing (runs 63 and 65; run 71: -8.6 ps at global
-  route against -67.4 ps extracted); which nets lose that time was not
-  traced. The global route's slew repair takes about 70 minutes at the top.
-* The ECO's sizing is judged on placement estimates of the nets that it
-  touches; its setup misses are mended by Vt swaps on the rerouted wires
-  (304 on run 71's ECO, from -35.4 ps to 0 ps).
 * The router stops (DRT-1231) on a pin without an access point on a net it
   kept; the route fix then runs its round again with that net routed whole.
   Why the router finds no access point there was not found: its source is
   not on this machine.
-* The slice's output arcs are left as `write_timing_model` writes them. Their
-  latest arrival comes 2 to 10 ps after the model's value at SS, which the
-  top's setup from the slices does not see; and one arc serves both the
-  latest and the earliest arrival, so the top's hold check reads the
-  slice's outputs 43 to 57 ps later than they can change at SS (22 to 29 ps
-  at FF, the hold corner). Flat timing, which meets setup and hold in every
-  mode and corner (+4.5 ps hold at FF, run 77), is the check that covers
-  those paths.
+* The flow's slice views keep `write_timing_model`'s single output arc, so
+  the top's own stages read hold from the slices at the late arrival; flat
+  timing covers those paths. The hand-off views carry both arrivals. A
+  fresh model of the slice's final database differs from the flow's view
+  at one pin (`cred_pop[7]` at 1.44 fF: 330.6 against 316.4 ps); the cause
+  was not found.
+* The stage budgets of the plan add up to 865 ps against the 863 ps stage,
+  and the slice's input share is 2 ps short of its request path's need on
+  paper; the slice meets its 320 ps input budget in sign-off's timing.
 
 ## Building and testing
 
@@ -151,7 +139,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Python 3.11 with pytest. Only
 |---|---|
 | `make ci` | the landing checks, also run by `.ci/run`: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), the model's tests, the view writer's patch test, the slice through global placement with the floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` |
 | `make` | every level from synthesis to GDS |
-| `make signoff` | builds the slice, then runs its `signoff run` and measurement scripts while the top builds, then the top's and the unit's; hours long, outside CI |
+| `make signoff` | builds the slice, then runs its `signoff run` and measurement scripts while the top builds, then the top's and the unit's, then the ECO revision's of both levels; hours long, outside CI |
+| `make revision` | the ECO revision on the base's final databases, into `build/rfp_eco` |
+| `make handoff` | the hand-off views of each revision into `build/handoff` |
 | `make rfp_slice-place`, `make rfp-place` | one level up to a stage (`synth`, `floorplan`, `gplace`, `stitch`, `place`, `cts`, `grt`, `route`, `eco`, `fix`, `final`, `gds`) |
 | `python3 tests/throughput.py` | the workload from the RTL at queue depths 4 and 8, beside the cycle model |
 | `python3 model/rfp_model.py --help` | the reference model: hash, throughput, latency, directed vectors |
@@ -172,7 +162,8 @@ only when the content of its inputs changes.
 | `tb/` | the self-checking top-level testbench and its test plan |
 | `model/` | the Python reference model and its tests |
 | `tests/` | directed vectors from the model (`tests/cases/`), the throughput script and the test of the slice view writer's Liberty patch |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, the ECO revision's included |
+| `eco/` | the ECO revision's make rules (its stage script is in `flow/`) |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their settings |
 | `checks/` | the project's own measurements: floorplan and scan structure, scan flush, SLVT share, utilization, clock tree, flat timing, four-state reset |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
