@@ -157,7 +157,7 @@ proc row_spans {row gap} {
 set lane_drivers {}
 if {[info exists lane_driver]} {
   set lane_rows {}
-  set lane_bottom [expr {round(($band_bottom + 2 * $row_height) * $dbu)}]
+  set lane_bottom [expr {round(($band_bottom + $lane_driver_first_row * $row_height) * $dbu)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $lane_bottom && [$box yMin] < $lane_bottom + round($lane_driver_rows * $row_height * $dbu)} {

@@ -926,7 +926,7 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 6,298.3
    * - 80
      - rfp
-     - floorplan to global route in scratch clones, five tries (twelfth pass): lane drivers above the lower slices' pins, mirrored sideband SRAMs, fitted wire capacitance, window leaves on copies of their buffer; tries 2 to 4 ended global route over capacity (146 after 50 passes in try 2), try 5 (install writes without drivers, 868 drivers) routed with no overflow after 8 passes
+     - floorplan to detailed route in scratch clones, six tries and a control (twelfth pass): lane drivers above the lower slices' pins, mirrored sideband SRAMs, fitted wire capacitance, window leaves on copies of their buffer; tries 2 to 4 and 6 ended global route over capacity or still over after 37 to 50 passes, try 5 (install writes without drivers, 868 drivers) routed globally with no overflow after 8 passes; its detailed route left 601 violations after 15 passes (run 79: 106) and was not finished; the control without drivers read -32.3 ps at grt
      - -30.8 at grt (fitted estimate)
      - -172.6
      - -8.1 at FF (grt)

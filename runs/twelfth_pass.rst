@@ -213,7 +213,13 @@ crowded part (runs 45 and 46). The install writes, 152 of those lanes with
 about 190 ps to spare, were taken out of the scheme, and that was enough.
 
 A control try without any lane driver, on the same tree settings, routed
-with no overflow after 14 passes (695,448 um).
+with no overflow after 14 passes (695,448 um) and read better on the
+estimate: setup -32.3 ps (``to_slice``), ``from_slice`` 0.0 ps, ``clk``
+-1.1 ps, hold 0.0 ps, TNS -109.4 ps. Its worst lane is the old failure
+again: a BUFx3 on the span into slice 3, 193.5 ps after a 223.5 ps input
+slew, on an M7 estimate that the fit puts at 0.123 fF/um while the lanes
+with close neighbours extract at about twice that. So the drivers' worth
+shows only in the extraction, and only try 5 was routed.
 
 Try 5 at global route, against run 79 (whose figures are on the platform's
 capacitance, which read 55 to 64 ps optimistic):
@@ -232,3 +238,70 @@ BUFx12f and 120 um of M7), where run 79's spent 160 ps; what is left is the
 band's run from the dispatch register to the driver, which the global
 route's repair did not finish ("Unable to repair all setup violations"
 after 742 passes on 491 endpoints).
+
+Detailed route of try 5
+-----------------------
+
+Try 5's global route was taken on to detailed routing (20 passes, 8
+threads). The router's violation count after each pass, against run 79's:
+
+.. code-block:: text
+
+   pass     0      1      2     3     4     5     6     7     8     9    10   11   12   13   14   15
+   run 79   24125  7723   7400  1118  563   367   298   241   213   212  191  157  140  107  106   99
+   try 5    32980  15583  15571 6512  3991  3004  2415  2096  1888  1433 940  785  748  655  601   ...
+
+The first pass left 37% more violations than run 79's, and the gap widened
+to five or six times in the later passes, most of them on M2 and M4
+(end-of-line keep-outs and shorts, at pass 12: 189 and 88 keep-outs, 119
+and 40 shorts). The control try without lane drivers started the detailed
+route at 24,142, as run 79 did, so the drivers and their via stacks (868
+stacks from M1 to M7 in 4.3 um of band height, straight above the upper
+slices' pin rows) are the likely cause. Each late pass took 10 to 20
+minutes on about two cores, and the route had not finished when this
+record was written, so its markers, extraction and ECO were not reached.
+
+A sixth try started the drivers four rows up, in 14 rows below the
+sideband SRAMs (a first attempt 24 rows up ran into the SRAMs and the
+floorplan stopped with a driver 19.87 um off its pin, over its 2 um
+reach). Its global route needed more than 37 extra passes (try 5: 8), so
+moving the strip into the band only moved the crowding. The flow keeps
+try 5's rows.
+
+Still open from this pass: the lane drivers' routability. The next step
+we expect to try is to size the span's driver rather than place a new
+cell: after the global route's repair, each cell that drives a lower
+slice's input over the upper slice is sized up to a BUFx12f where it
+stands (the control try's worst lane had a BUFx3 there), which keeps the
+strong span without 868 extra cells and their stacks in the band.
+
+The slice under the changed scripts
+-----------------------------------
+
+The slice's settings use none of the new steps, but its stages read the
+changed scripts (the tree, global route and ECO stages, the shared setup and
+the clock report), so their stamps no longer match run 44's. Each changed
+stage was run again on commit c12b6e3 in an empty clone from run 44's inputs
+and compared by SHA-256 with run 44's outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - outputs compared
+     - result
+   * - ``rfp_slice`` cts
+     - ``cts.odb``
+     - identical
+   * - ``rfp_slice`` grt
+     - ``grt.odb``
+     - identical
+   * - ``rfp_slice`` eco
+     - ``eco.odb``, ``eco_drc.rpt``, ``eco_vt_swaps.txt`` (456 swaps)
+     - identical
+   * - ``rfp_slice`` abstract, SS only
+     - Liberty, LEF and clock file
+     - identical (the view-check loop moved into a proc)
+
+The route, fix and final stages of the slice read no changed script of
+their own and were not run again.

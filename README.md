@@ -45,8 +45,11 @@ freeze section; three changes since, each with its reason).
   them, are split onto copies of their buffer, and the tree stage fails
   over 50 ps of clock slew at SS. At global route the top reads -30.8 ps
   on the fitted estimate with no overflow (run 79: -54.2 ps on the
-  optimistic one). Its detailed route, ECO and sign-off were not run in
-  full here.
+  optimistic one). Its detailed route is much harder than run 79's (601
+  violations after 15 passes against 106, most on M2 and M4, likely from
+  the drivers' via stacks above the upper slices' pins) and was not
+  finished, so its extraction, ECO and sign-off were not reached. The lane
+  drivers' routability is the first open item.
 * The ECO revision (rows 445 ps, results 485 ps, install pins on the west
   edge) is built by `make revision` on the base's final databases and
   signed off by `make signoff` after the base. It has run only on run 79's
@@ -96,7 +99,9 @@ an estimate, because those views are typical only.
 * The top's sign-off from a clean checkout: run 79 failed it (pending rows
   rfp:slack and rfp:clocks), and the flow of run 80 has not yet been taken
   through detailed routing, ECO and `make signoff` in one run from an empty
-  build folder. Until then the top's sign-off rests on the build folder's
+  build folder. Its lane drivers route globally but leave the detailed
+  router five to six times run 79's violations; sizing the span's existing
+  driver in place of a new cell is the next thing to try. Until then the top's sign-off rests on the build folder's
   databases of runs 71 and 77, not on the repository.
 * The global route's estimate still reads the slices' result lanes about
   30 ps better than their extraction on the fitted capacitance; the global
