@@ -7,7 +7,10 @@ and reported only faults they could show. A second reading of the plan and the
 requirements added two more cases (R2-1 and R2-2). A third reading, of the
 requirements and the plan only, took the floorplan change of run 80 (lane
 drivers above the lower slices' pins, mirrored sideband register files, split
-window leaves and the repair margins) and added R3-1 to R3-9. Each row gives the failing
+window leaves and the repair margins) and added R3-1 to R3-9. The lane
+drivers were dropped after that reading for their detailed routing, in
+favour of sizing the lanes' own drivers, which the rows below take into
+account. Each row gives the failing
 case, the fix that is now in the plan or the interface document, and the test
 or run that must show it. Test names are the testbench runs (``+test=NAME``)
 listed in the testbench's test plan.
@@ -191,7 +194,7 @@ listed in the testbench's test plan.
      - minor
      - The output spans of the lower slices are driven by the slice's own
        output cells, which the slice's constraints size for 5 fF, while the
-       span is about 120 um of M7 and a BUFx12f input.
+       span is about 120 um of M7 and the band's loads.
      - Not changed in this pass. The slice's timing views carry the load
        tables, so the top times the real load, and the result lanes have the
        derate above. A slice load for its output pins is left open.
@@ -201,7 +204,7 @@ listed in the testbench's test plan.
      - The stage budgets sum to 865 ps against 863, and the slice's input
        share is 2 ps short of the 545 ps its request path needs.
      - Not changed: the slice meets its 320 ps input budget in sign-off's
-       timing (run 44), and the top's share is held by the lane drivers.
+       timing (run 44), and the top's share is held by the sized span drivers.
      - Sign-off slack at both levels.
    * - R3-6
      - minor
@@ -213,12 +216,12 @@ listed in the testbench's test plan.
      - minor
      - The plan counted 509 lane drivers a slice and left the reset pins
        out.
-     - The reset pins get lane drivers too, and the plan says why: without
-       them the slices' reset registers stood in the channel and drew the
-       clock tree's root there. The install writes lost theirs (global route
-       overflow, run 80), so the count is 434 a slice, 868 in all.
-     - The floorplan stage's count (868) and the channel check of the
-       floorplan script.
+     - The lane drivers were later dropped for their detailed routing (run
+       80), and the lanes' own drivers are sized up in place, so the count
+       no longer arises. The plan keeps the case of the reset registers
+       that stood in the channel when their pins had no driver.
+     - The channel check of the floorplan script; the global route stage's
+       count of sized span drivers.
    * - R3-8
      - minor
      - With the sideband files mirrored, their write data (128 nets from the

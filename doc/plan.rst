@@ -451,25 +451,24 @@ them on the floorplan after the power grid:
 
 The channel's 597 tracks fall short of the need by half before any buffer
 in the channel takes its pin access, while M7 over an upper slice carries
-a lower slice's 528 pins on a quarter of its free tracks. Every request,
-reset, credit, result and ``wr_done`` pin of a lower slice (434 a slice, 868
-in all) therefore gets a BUFx12f_ASAP7_75t_SL in the band's lowest sixteen
-rows, placed by the floorplan script straight above the pin (within 2 um,
-or the stage fails), with neighbouring pins starting in different rows so
-that their via stacks spread. Without one on the reset pins, the reset
-registers of slices 2 and 3 were placed in the channel beside their pins,
-which drew the root of the top's clock tree down the vertical channel (the
-first try of run 80). The install writes are left to the router: they have
-about 190 ps to spare, and with drivers of their own their horizontal runs
-moved from the channel into the band, whose global route then ended 50
-extra passes with 146 gcells over capacity (run 80). An input's buffer
-drives the pin, and an output's buffer takes all the pin's loads, so each
-wire over the upper slice is a single straight M7 span of about 120 um
-from one strong driver. The spans are kept from repair (the nets are marked
-not to be touched), while repair sizes and buffers the band's wires on
-either side. Run 79 had shown the cause: the repair had left a BUFx4 on the
-span of ``req_pos[187]`` into slice 2 (-6.0 ps at sign-off), and a BUFx12f
-on that same extracted wire gained 27 ps.
+a lower slice's 528 pins on a quarter of its free tracks. The request lanes
+therefore cross the upper slices as before, each as a single M7 span from
+the last buffer or inverter in the band to the lower slice's pin, and what
+matters is that cell's strength. After the global route's setup repair,
+the cell that drives each request pin of slices 2 and 3 is sized up where
+it stands, to a BUFx12f_ASAP7_75t_SL or an INVx11_ASAP7_75t_SL, and the
+span is then kept from repair. Run 79 had shown the cause: the repair had
+left a BUFx4 on the span of ``req_pos[187]`` into slice 2 (-6.0 ps at
+sign-off), and a BUFx12f on that same extracted wire gained 27 ps.
+
+A strong buffer of its own straight above each lower-slice pin was tried
+first (run 80). It routed globally once the install writes were left out,
+but its 868 cells and their via stacks in the band's lowest rows, right
+above the upper slices' pin rows, left the detailed router six times run
+79's violations. The reset registers of slices 2 and 3 then stood in the
+channel beside their pins when their pins had no driver, which drew the
+root of the top's clock tree down the vertical channel; the floorplan
+check's channel rule catches that.
 
 Slices stand flush with the die edges, so a die pin facing a slice cannot be
 reached. The pins therefore sit in windows on the band's edges: rows on the

@@ -132,110 +132,6 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L \
 
 source flow/pdn_rfp.tcl
 
-# lane drivers for the lower slices
-# The lanes of slices 2 and 3 cross an upper slice on M7 with no room for a
-# buffer there. Each such pin gets a strong buffer in the band's lowest rows
-# straight above it (driving an input, or taking an output's loads), so the
-# unbuffered span is only the upper slice and the channel. The install
-# writes, with about 190 ps to spare on run 79, are left to the router,
-# which takes them along the channels and keeps them out of the band. The
-# repair left a BUFx4 on a span in run 79 (-6.0 ps into slice 2), where a
-# BUFx12f gained 27 ps on the same extracted wire.
-
-# spans that placed cells take in a row, widened by a gap on each side
-proc row_spans {row gap} {
-  set box [$row getBBox]
-  set spans {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set other [$inst getBBox]
-    if {[$inst getPlacementStatus] eq "NONE" || [$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} continue
-    lappend spans [list [expr {[$other xMin] - $gap}] [expr {[$other xMax] + $gap}]]
-  }
-  return $spans
-}
-
-set lane_drivers {}
-if {[info exists lane_driver]} {
-  set lane_rows {}
-  set lane_bottom [expr {round(($band_bottom + $lane_driver_first_row * $row_height) * $dbu)}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $lane_bottom && [$box yMin] < $lane_bottom + round($lane_driver_rows * $row_height * $dbu)} {
-      lappend lane_rows $row
-    }
-  }
-  set row_taken [dict create]
-  foreach row $lane_rows {
-    dict set row_taken $row [row_spans $row 0]
-  }
-  set lane_master [[ord::get_db] findMaster $lane_driver]
-  set lane_width [$lane_master getWidth]
-  set site [expr {round($site_width * $dbu)}]
-  set gap [expr {2 * $site}]
-  set lane_pins {}
-  foreach entry $slices {
-    set inst [$block findInst [lindex $entry 1]]
-    if {[[$inst getBBox] yMin] != 0} continue
-    foreach iterm [$inst getITerms] {
-      if {![regexp {^(req|cred|rsp)_|^(rst_n|wr_done)$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend lane_pins [list $iterm $x]
-    }
-  }
-  set drivers 0
-  set worst_offset 0
-  foreach entry [lsort -integer -index 1 $lane_pins] {
-    lassign $entry iterm target
-    set target [expr {$target - $lane_width / 2}]
-    set best ""
-    # Neighbours start in different rows, which spreads their via stacks.
-    set start [expr {$drivers % [llength $lane_rows]}]
-    foreach row [concat [lrange $lane_rows $start end] [lrange $lane_rows 0 [expr {$start - 1}]]] {
-      set box [$row getBBox]
-      set x [expr {[$box xMin] + (($target - [$box xMin]) / $site) * $site}]
-      set x [expr {max($x, [$box xMin])}]
-      set spans [dict get $row_taken $row]
-      set moved 1
-      while {$moved} {
-        set moved 0
-        foreach span $spans {
-          if {$x < [lindex $span 1] + $gap && [lindex $span 0] - $gap < $x + $lane_width} {
-            set x [expr {[lindex $span 1] + $gap}]
-            set moved 1
-          }
-        }
-      }
-      if {$x + $lane_width > [$box xMax]} continue
-      if {$best eq "" || abs($x - $target) < abs([lindex $best 1] - $target)} { set best [list $row $x] }
-    }
-    if {$best eq ""} { error "no room for a lane driver of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    lassign $best row x
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set name lane_driver_[incr drivers]
-    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-      set driver [sta::sta_to_db_inst [insert_buffer -buffer_cell $lane_driver -load_pins [get_pins $pin] \
-        -buffer_name $name -net_name ${name}_net]]
-      set span [[$driver findITerm Y] getNet]
-    } else {
-      set driver [sta::sta_to_db_inst [insert_buffer -buffer_cell $lane_driver -net [get_nets -of_objects [get_pins $pin]] \
-        -buffer_name $name -net_name ${name}_net]]
-      set span [[$driver findITerm A] getNet]
-    }
-    if {[$iterm getNet] ne $span} { error "lane driver $name is not on the span of $pin" }
-    $driver setOrient [$row getOrient]
-    $driver setLocation $x [[$row getBBox] yMin]
-    $driver setPlacementStatus FIRM
-    lappend lane_drivers [list $driver $span]
-    dict lappend row_taken $row [list $x [expr {$x + $lane_width}]]
-    set worst_offset [expr {max($worst_offset, abs($x - $target))}]
-  }
-  puts [format "lane drivers: %d %s in %d rows, at most %.2f um off their pins" $drivers $lane_driver \
-    $lane_driver_rows [expr {$worst_offset / double($dbu)}]]
-  if {$worst_offset > round($lane_driver_reach * $dbu)} {
-    error [format "a lane driver stands %.2f um off its pin, over %.2f um" [expr {$worst_offset / double($dbu)}] $lane_driver_reach]
-  }
-}
-
 # The placer's fence regions fail beside fixed blocks (GPL-0305), so the
 # dispatch registers are packed into the fence rows here and fixed.
 set fence_x [expr {($slice_width + $east_x) / 2}]
@@ -258,7 +154,12 @@ set gap [expr {2 * $site}]
 set waiting $dispatch
 foreach row $fence_rows {
   set box [$row getBBox]
-  set taken [row_spans $row $gap]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "NONE" || [$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} continue
+    lappend taken [list [expr {[$other xMin] - $gap}] [expr {[$other xMax] + $gap}]]
+  }
   set x [expr {max($fence_lo + ([$box xMin] - $fence_lo) % $site, [$box xMin])}]
   set row_end [expr {min($fence_hi, [$box xMax])}]
   while {[llength $waiting] > 0 && $x + $dispatch_master_width <= $row_end} {
@@ -309,13 +210,6 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 
 global_connect
-
-# Repair must not buffer or remove the lane drivers' spans. The drivers
-# themselves stay free, since repair cannot buffer the net into a cell that
-# is not to be touched (RSZ-3006 in timing-driven placement).
-foreach entry $lane_drivers {
-  [lindex $entry 1] setDoNotTouch 1
-}
 
 # report and checkpoint
 set placed_cells 0

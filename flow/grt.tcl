@@ -45,6 +45,44 @@ if {$grt_setup_repair} {
     set_timing_derate -cell_delay -late 1.05 [get_lib_cells -quiet */rfp_slice]
   }
 }
+# span drivers
+# The request lanes into the lower slices cross an upper slice on M7 with
+# no room for a buffer, and the repair left a BUFx3 or BUFx4 to drive the
+# whole span (run 79: -6.0 ps at sign-off, where a BUFx12f gained 27 ps on
+# the same extracted wire). Where the settings name the cells, the buffer or
+# inverter that drives such a pin is sized up where it stands, and the
+# span is then kept from repair.
+if {[info exists span_driver_buffer]} {
+  set sized 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getBBox] yMin] != 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![regexp $span_pin_pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[[$other getMTerm] getIoType] eq "OUTPUT"} { set driver [$other getInst] }
+      }
+      if {$driver eq ""} continue
+      set master [[$driver getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set target $span_driver_buffer
+      } elseif {[regexp {^INV} $master]} {
+        set target $span_driver_inverter
+      } else {
+        continue
+      }
+      if {$master ne $target} {
+        $driver swapMaster [[ord::get_db] findMaster $target]
+        incr sized
+      }
+      [$iterm getNet] setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "span drivers: $sized sized up, $kept spans kept from repair"
+}
+
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -926,11 +926,11 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 6,298.3
    * - 80
      - rfp
-     - floorplan to detailed route in scratch clones, six tries and a control (twelfth pass): lane drivers above the lower slices' pins, mirrored sideband SRAMs, fitted wire capacitance, window leaves on copies of their buffer; tries 2 to 4 and 6 ended global route over capacity or still over after 37 to 50 passes, try 5 (install writes without drivers, 868 drivers) routed globally with no overflow after 8 passes; its detailed route left 601 violations after 15 passes (run 79: 106) and was not finished; the control without drivers read -32.3 ps at grt
-     - -30.8 at grt (fitted estimate)
-     - -172.6
-     - -8.1 at FF (grt)
+     - floorplan to detailed route in scratch clones, six tries and a control (twelfth pass): lane drivers above the lower slices' pins, mirrored sideband SRAMs, fitted wire capacitance, window leaves on copies of their buffer; tries 2 to 4 and 6 ended global route over capacity or still over after 37 to 50 passes, try 5 (install writes without drivers, 868 drivers) routed globally with no overflow after 8 passes; its detailed route left 553 violations after 16 passes (run 79: 99) and was stopped; the control without drivers read -32.3 ps at grt; try 7 (no lane drivers, the span's own driver sized up after the setup repair, the flow that landed) read -19.9 ps, TNS -27.0, hold met, no overflow after 14 passes
+     - -19.9 at grt (try 7, fitted estimate; try 5 -30.8)
+     - -27.0 (try 5 -172.6)
+     - met at FF (grt; try 5 -8.1)
      - 0
      - -
-     - 49,003
-     - 6,538.4
+     - 48,887 (try 7)
+     - 6,491.4 (try 7)

@@ -3,8 +3,10 @@ Twelfth pass: estimates against extraction, lane drivers, and the clock's leaves
 
 Run 80 of the run table, in scratch clones of the checkout with the slice's
 databases of run 44 (unchanged, and not rebuilt) and the top rebuilt from its
-floorplan. Its tries differ in the floorplan and the clock tree stage, as
-told below.
+floorplan. Its tries differ in the floorplan, the clock tree and the global
+route stages, as told below. The flow that landed is that of try 7: fitted
+capacitance, mirrored sideband SRAMs, the new clock leaves and margins, and
+the span drivers sized in place (no lane drivers).
 
 The top that a clean checkout builds failed sign-off on run 79 by 6.0 ps of
 setup on two request lanes into slice 2 and by 2.2 ps of clock slew at TT on
@@ -135,13 +137,13 @@ floorplan after the power grid:
 Each lower slice has 528 signal pins, and the install port adds 79 wires up
 the vertical channel, so the channel would have to carry about 1,135 wires on
 597 tracks. M7 over an upper slice carries a lower slice's pins on a quarter
-of its free tracks. The lanes therefore stay over the upper slices, and the
-floorplan script puts a BUFx12f_ASAP7_75t_SL in the band's lowest rows
-straight above each request, reset, credit, result and ``wr_done`` pin of
-slices 2 and 3 (868 in all; the install writes lost theirs in run 80's
-fifth try, below). The span nets are kept from repair. On run 79's
-extracted wires, the BUFx4 that the repair had left on the span of
-``req_pos[187]`` gave -6.0 ps, and a BUFx12f on the same wire +20.8 ps.
+of its free tracks. The lanes therefore stay over the upper slices, and
+their one span each must have a strong driver: on run 79's extracted wires,
+the BUFx4 that the repair had left on the span of ``req_pos[187]`` gave
+-6.0 ps, and a BUFx12f on the same wire +20.8 ps. Run 80 first gave each
+lower-slice pin a BUFx12f_ASAP7_75t_SL of its own in the band straight above
+it (tries 1 to 6), and in the end sized the span's existing driver instead
+(try 7), below.
 
 Clock slew at the window's leaves
 ---------------------------------
@@ -249,7 +251,7 @@ threads). The router's violation count after each pass, against run 79's:
 
    pass     0      1      2     3     4     5     6     7     8     9    10   11   12   13   14   15
    run 79   24125  7723   7400  1118  563   367   298   241   213   212  191  157  140  107  106   99
-   try 5    32980  15583  15571 6512  3991  3004  2415  2096  1888  1433 940  785  748  655  601   ...
+   try 5    32980  15583  15571 6512  3991  3004  2415  2096  1888  1433 940  785  748  655  601  553
 
 The first pass left 37% more violations than run 79's, and the gap widened
 to five or six times in the later passes, most of them on M2 and M4
@@ -258,8 +260,9 @@ and 40 shorts). The control try without lane drivers started the detailed
 route at 24,142, as run 79 did, so the drivers and their via stacks (868
 stacks from M1 to M7 in 4.3 um of band height, straight above the upper
 slices' pin rows) are the likely cause. Each late pass took 10 to 20
-minutes on about two cores, and the route had not finished when this
-record was written, so its markers, extraction and ECO were not reached.
+minutes on about two cores. The route was stopped after 16 of its 20
+passes, once try 7 had replaced the scheme, so its markers, extraction and
+ECO were not reached.
 
 A sixth try started the drivers four rows up, in 14 rows below the
 sideband SRAMs (a first attempt 24 rows up ran into the SRAMs and the
@@ -268,12 +271,40 @@ reach). Its global route needed more than 37 extra passes (try 5: 8), so
 moving the strip into the band only moved the crowding. The flow keeps
 try 5's rows.
 
-Still open from this pass: the lane drivers' routability. The next step
-we expect to try is to size the span's driver rather than place a new
-cell: after the global route's repair, each cell that drives a lower
-slice's input over the upper slice is sized up to a BUFx12f where it
-stands (the control try's worst lane had a BUFx3 there), which keeps the
-strong span without 868 extra cells and their stacks in the band.
+Try 7: the span's own driver sized up
+-------------------------------------
+
+The seventh try kept the control's floorplan (no lane drivers) and sized
+the span's existing driver instead: after the global route's setup repair,
+the buffer or inverter that drives each request pin of slices 2 and 3 was
+swapped to a BUFx12f_ASAP7_75t_SL or an INVx11_ASAP7_75t_SL where it stood,
+and the span net kept from repair. 626 cells were sized (706 spans kept,
+14 pins tied off). Global route, from the control's tree:
+
+.. code-block:: text
+
+   class        try 5 (drivers)   control   try 7 (sized)
+   clk              -17.8          -1.1        +2.0 ps
+   sram_write        -6.0         +14.5       +14.5
+   to_slice         -30.8         -32.3       -19.9
+   from_slice       -16.6           0.0         0.0
+   setup TNS       -172.6        -109.4       -27.0
+   hold FF           -8.1           0.0         0.0
+   overflow        0 (8 passes)   0 (14)      0 (14)
+
+The worst lane is still ``req_bank[22]`` into slice 3, now through a
+BUFx12f (203.7 ps including the wire from an INVx3 that drives 53.3 fF,
+since the sizing came after the setup repair that would have mended it).
+With no lane drivers, the reset registers stayed in the band (none below
+it) and the detailed router should start as the control and run 79 did
+(24,142 and 24,125 violations at its first pass); try 7's detailed route
+was not run.
+
+The flow now does what try 7 did (``flow/grt.tcl``, the span drivers step,
+with the cells and the pin pattern in the route settings), and the
+floorplan has no lane drivers. Left for the next run: the sizing before the
+setup repair rather than after it, so that the repair sees the larger
+input, and the whole back end.
 
 The slice under the changed scripts
 -----------------------------------

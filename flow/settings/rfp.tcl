@@ -27,12 +27,6 @@ set macro_halo {2.0 1.08}
 set tap_distance 40
 set dispatch_width 48.0
 set dispatch_depth 6.48
-set lane_driver BUFx12f_ASAP7_75t_SL
-# The band's first rail has no via over slice 0's corner, so the rows
-# start two up.
-set lane_driver_first_row 2
-set lane_driver_rows 16
-set lane_driver_reach 2.0
 
 # placement
 set place_density 0.55

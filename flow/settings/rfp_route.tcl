@@ -57,6 +57,13 @@ set grt_setup_margin 10
 # derated 1.15 against sign-off's 1.05 for the setup repair, about 20 ps on
 # their 200 ps from clock to output.
 set grt_block_output_derate 1.15
+# The request lanes' drivers over the upper slices (the lower slices' pins
+# are the ones at the die's south edge); a lane driver of its own above
+# each pin routed globally but left the detailed router six times run
+# 79's violations (run 80).
+set span_pin_pattern {^req_}
+set span_driver_buffer BUFx12f_ASAP7_75t_SL
+set span_driver_inverter INVx11_ASAP7_75t_SL
 # long nets onto the upper layers by their resistance (see the global route)
 set grt_resistance_aware 1
 # The slices' side strips outside their obstruction are shut on M6, where

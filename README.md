@@ -37,19 +37,18 @@ freeze section; three changes since, each with its reason).
   The estimates take per-layer capacitance fitted to the extraction of a
   routed top, which cut the global route's optimism on the worst paths from
   66 to 10 ps (top registers) and from 73 to 32 ps (the slices' results).
-  A BUFx12f stands in the band above each request, reset, credit and result
-  pin of slices 2 and 3, so the span over the upper slice has one strong
-  driver (47.5 ps for the worst lane against run 79's 160 ps). The sideband
-  SRAMs are mirrored with their pins east. Window clock leaves, which the
-  old split passed over whenever the tree builder hung a dummy load on
-  them, are split onto copies of their buffer, and the tree stage fails
-  over 50 ps of clock slew at SS. At global route the top reads -30.8 ps
-  on the fitted estimate with no overflow (run 79: -54.2 ps on the
-  optimistic one). Its detailed route is much harder than run 79's (601
-  violations after 15 passes against 106, most on M2 and M4, likely from
-  the drivers' via stacks above the upper slices' pins) and was not
-  finished, so its extraction, ECO and sign-off were not reached. The lane
-  drivers' routability is the first open item.
+  The cell that drives each request lane over an upper slice into slice 2
+  or 3 is sized up to a BUFx12f or INVx11 after the global route's repair,
+  since run 79's miss was a BUFx4 on such a span. The sideband SRAMs are
+  mirrored with their pins east. Window clock leaves, which the old split
+  passed over whenever the tree builder hung a dummy load on them, are
+  split onto copies of their buffer, and the tree stage fails over 50 ps
+  of clock slew at SS. At global route the top reads -19.9 ps (TNS
+  -27.0 ps, hold met, no overflow) on the fitted estimate, against run 79's
+  -54.2 ps on the optimistic one. A first form of the lane fix, a new
+  buffer above every lower-slice pin, routed globally but left the
+  detailed router six times run 79's violations and was dropped. The
+  landed flow's detailed route, ECO and sign-off were not run.
 * The ECO revision (rows 445 ps, results 485 ps, install pins on the west
   edge) is built by `make revision` on the base's final databases and
   signed off by `make signoff` after the base. It has run only on run 79's
@@ -99,9 +98,9 @@ an estimate, because those views are typical only.
 * The top's sign-off from a clean checkout: run 79 failed it (pending rows
   rfp:slack and rfp:clocks), and the flow of run 80 has not yet been taken
   through detailed routing, ECO and `make signoff` in one run from an empty
-  build folder. Its lane drivers route globally but leave the detailed
-  router five to six times run 79's violations; sizing the span's existing
-  driver in place of a new cell is the next thing to try. Until then the top's sign-off rests on the build folder's
+  build folder. The span drivers are sized after the global route's setup
+  repair, so the cells ahead of them were not repaired for their larger
+  input; sizing them before that repair is the next step. Until then the top's sign-off rests on the build folder's
   databases of runs 71 and 77, not on the repository.
 * The global route's estimate still reads the slices' result lanes about
   30 ps better than their extraction on the fitted capacitance; the global
