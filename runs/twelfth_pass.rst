@@ -300,11 +300,16 @@ it) and the detailed router should start as the control and run 79 did
 (24,142 and 24,125 violations at its first pass); try 7's detailed route
 was not run.
 
-The flow now does what try 7 did (``flow/grt.tcl``, the span drivers step,
-with the cells and the pin pattern in the route settings), and the
-floorplan has no lane drivers. Left for the next run: the sizing before the
-setup repair rather than after it, so that the repair sees the larger
-input, and the whole back end.
+An eighth try sized the spans before the setup repair instead, so that the
+repair saw their larger inputs: -17.3 ps and TNS -31.8 ps, with the same
+kind of worst path (an INVx3 into 54.9 fF ahead of the sized BUFx12f), so
+neither order is clearly better and the repair leaves that band leg to the
+ECO either way.
+
+The flow now does what try 7 did (``flow/grt.tcl``, the span drivers step
+after the setup repair, with the cells and the pin pattern in the route
+settings), and the floorplan has no lane drivers. Its detailed route, ECO
+and sign-off are the next run.
 
 The slice under the changed scripts
 -----------------------------------

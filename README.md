@@ -98,9 +98,10 @@ an estimate, because those views are typical only.
 * The top's sign-off from a clean checkout: run 79 failed it (pending rows
   rfp:slack and rfp:clocks), and the flow of run 80 has not yet been taken
   through detailed routing, ECO and `make signoff` in one run from an empty
-  build folder. The span drivers are sized after the global route's setup
-  repair, so the cells ahead of them were not repaired for their larger
-  input; sizing them before that repair is the next step. Until then the top's sign-off rests on the build folder's
+  build folder. At global route its worst lanes keep a weak cell (an
+  INVx3 into about 55 fF) in the band ahead of the sized span driver,
+  whether the sizing comes before or after the setup repair (runs 80 tries
+  7 and 8); the ECO on extracted wires is left to mend it. Until then the top's sign-off rests on the build folder's
   databases of runs 71 and 77, not on the repository.
 * The global route's estimate still reads the slices' result lanes about
   30 ps better than their extraction on the fitted capacitance; the global
