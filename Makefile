@@ -100,7 +100,7 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) $(SETTINGS) flow/settings/$*_route.tcl 
 # timing ECO on extracted parasitics, the routed database unchanged when nothing fails
 %-eco: %-route
 	$(STAMP) --stamp build/$*/eco.stamp --log build/$*/eco.log \
-	  --inputs build/$*/route.odb build/$*/route_drc.rpt $(SDC_$*) $(BACK_COMMON) flow/settings/$*_eco.tcl flow/global_route.tcl flow/eco.tcl flow/eco_common.tcl \
+	  --inputs build/$*/route.odb build/$*/route_drc.rpt $(SDC_$*) $(BACK_COMMON) flow/settings/$*_eco.tcl flow/global_route.tcl flow/eco.tcl flow/eco_common.tcl flow/extract.tcl \
 	  --outputs build/$*/eco.odb build/$*/eco_drc.rpt build/$*/eco_vt_swaps.txt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=eco $(OPENROAD) flow/eco.tcl
 

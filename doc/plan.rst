@@ -459,7 +459,12 @@ the cell that drives each request pin of slices 2 and 3 is sized up where
 it stands, to a BUFx12f_ASAP7_75t_SL or an INVx11_ASAP7_75t_SL, and the
 span is then kept from repair. Run 79 had shown the cause: the repair had
 left a BUFx4 on the span of ``req_pos[187]`` into slice 2 (-6.0 ps at
-sign-off), and a BUFx12f on that same extracted wire gained 27 ps.
+sign-off), and a BUFx12f on that same extracted wire gained 27 ps. The
+setup repair then runs once more by sizing alone, with the spans kept, so
+that the cell ahead of each sized driver is sized for the driver's larger
+input: on run 83's routed top an INVx3 that drove a BUFx12f and 22 fF of
+wire left a lane into slice 3 5.2 ps short at sign-off, and with the second
+repair the global route read 0.0 ps at SS where it had read -19.9 (run 84).
 
 A strong buffer of its own straight above each lower-slice pin was tried
 first (run 80). It routed globally once the install writes were left out,
@@ -701,6 +706,15 @@ is expected to keep part of it. The margins of the top are:
        tree stage's estimates and 68.9 ps at SS and 62.2 ps at TT routed,
        so TT routed is about 1.13 times the estimate and 50 ps leaves about
        3 ps under the 60 ps limit
+
+The ECO's reroute keeps the wires of every clock net whose pins it does not
+change, so that the hold that it repairs on the extracted tree stands after
+the reroute. Routed again with the rest, one trunk net of run 82's top came
+out 22 ps slower at FF, and 77 scan shifts under it missed hold at sign-off
+by up to 12.7 ps; with the clock wires kept (run 83), hold read +5.6 ps at FF
+after the reroute. The extraction that judges each round then runs in a
+process of its own, since an extraction drops the router's patches from the
+wires that it reads in memory.
 
 The estimates themselves are brought near the extraction first. At the top
 the per-layer wire capacitance is fitted to the extraction of a routed top

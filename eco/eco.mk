@@ -17,10 +17,10 @@ rfp-revision-edit: rfp-final rfp_slice-abstract
 	@mkdir -p build/rfp_eco
 	$(STAMP) --stamp build/rfp_eco/edit.stamp --log build/rfp_eco/edit.log \
 	  --inputs build/rfp/final.odb build/rfp/final.spef $(REVISION_SDC) $(REVISION_COMMON) flow/settings/rfp_revision.tcl \
-	    flow/pins.tcl flow/eco_common.tcl flow/revision_rfp.tcl \
+	    flow/pins.tcl flow/eco_common.tcl flow/revision_rfp.tcl flow/revision_edit.py flow/route_fix.py \
 	  --outputs build/rfp_eco/eco.odb build/rfp_eco/eco_drc.rpt build/rfp_eco/eco_vt_swaps.txt \
 	  -- env LEVEL=rfp OUT=build/rfp_eco SDC=$(REVISION_SDC) BASE_ODB=build/rfp/final.odb BASE_SPEF=build/rfp/final.spef \
-	    $(OPENROAD) flow/revision_rfp.tcl
+	    python3 flow/revision_edit.py --out build/rfp_eco
 
 # the base's slew fix and route fix, on the revision's routed database
 rfp-revision-mend: rfp-revision-edit

@@ -23,10 +23,18 @@ if {![info exists eco_enabled]} { set eco_enabled 1 }
 # Extracts the wires as they stand and says whether a repair is needed.
 # Extraction drops the router's patches from the wires in memory, so the
 # database is always written before it, never after.
+# Where the settings keep the clock wires, the extraction runs in a process
+# of its own on the database as written, so that the wires in this session
+# keep their patches.
 proc measure {label} {
-  global out eco_setup_trigger eco_hold_trigger eco_slew_margin platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/eco_$label.spef
+  global out eco_setup_trigger eco_hold_trigger eco_slew_margin platform eco_keep_clock_wires
+  if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
+    exec env EXTRACT_IN=$out/eco.odb EXTRACT_SPEF=$out/eco_$label.spef \
+      openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/eco_$label.spef
+  }
   set ::eco_spef $out/eco_$label.spef
   foreach corner {SS FF} { read_spef -corner $corner $::eco_spef }
   set slacks [list [worst max SS] [worst min FF] [worst min SS]]
@@ -41,16 +49,28 @@ proc measure {label} {
   return $needed
 }
 
+# a net's pins, sorted: cell pins as INSTANCE/PIN and ports by name
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
 # one round of repair and a whole reroute
 proc repair_and_reroute {round} {
   global out block eco_setup_margin eco_hold_margin eco_slew_margin router_passes macro_boundary
 
-  # cells as they stand
+  # cells as they stand, and each clock net's pins
   set masters [dict create]
   set locations [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set locations [$inst getName] [$inst getLocation]
+  }
+  set clock_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { dict set clock_pins [$net getName] [net_pins $net] }
   }
 
   # The global router is set up first, since a resized cell marks its nets
@@ -220,15 +240,28 @@ proc repair_and_reroute {round} {
   check_supplies
 
   # Routed again from the changed cells alone, the detailed router met more
-  # than a million violations on the nets it kept, so every signal and clock
-  # wire is taken off and the whole design is routed again on the new guides.
+  # than a million violations on the nets it kept, so every signal wire is
+  # taken off and the whole design is routed again on the new guides. Where
+  # the settings keep the clock wires, a clock net keeps its wires unless
+  # its pins changed (the slice branch's): routed again, a trunk net of run
+  # 82's top came out 22 ps slower at FF, and 80 scan shifts under it missed
+  # hold by up to 13.0 ps. Otherwise the clock wires go too.
+  global eco_keep_clock_wires
+  set keep_clocks [expr {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires}]
   global_route -end_incremental -congestion_report_file $out/eco_congestion_repair.rpt
   release_grid_ceiling
+  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {$keep_clocks && [$net getSigType] eq "CLOCK" && [dict exists $clock_pins [$net getName]]
+        && [dict get $clock_pins [$net getName]] eq [net_pins $net]} {
+      incr kept
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  if {$keep_clocks} { puts "eco: round $round, $kept clock nets keep their wires" }
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $router_passes -verbose 1
   set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
   puts "eco: round $round, detailed route, $markers markers left"

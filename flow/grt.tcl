@@ -81,6 +81,19 @@ if {[info exists span_driver_buffer]} {
     }
   }
   puts "span drivers: $sized sized up, $kept spans kept from repair"
+  # A sized-up driver loads the cell ahead of it more than the repair saw:
+  # on run 82's routed top an INVx3 drove a BUFx12f's 36.5 fF and 22 fF of
+  # wire, and that lane into slice 3 missed setup by 9.5 ps after the ECO's
+  # swaps. So the setup repair runs again by sizing alone, the spans kept.
+  if {$sized > 0 && $grt_setup_repair} {
+    if {[info exists grt_block_output_derate]} {
+      set_timing_derate -cell_delay -late $grt_block_output_derate [get_lib_cells -quiet */rfp_slice]
+    }
+    repair_timing -setup -setup_margin $grt_setup_margin -sequence "sizeup,swap,vt_swap" {*}$grt_setup_args
+    if {[info exists grt_block_output_derate]} {
+      set_timing_derate -cell_delay -late 1.05 [get_lib_cells -quiet */rfp_slice]
+    }
+  }
 }
 
 repair_timing -hold -hold_margin $hold_margin

@@ -283,6 +283,24 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name $install { dict set touched [[[$block findBTerm $name] getNet] getName] [[$block findBTerm $name] getNet] }
+# The router stops (DRT-1231) on a pin without an access point on a net
+# that it takes up while keeping the net's wires elsewhere (run 81: an SI
+# pin of u_probe_gen, on a net that the revision had not touched);
+# flow/revision_edit.py then runs this script again with the pin named in
+# REVISION_PINS, and its net is routed again whole.
+if {[info exists ::env(REVISION_PINS)] && [file isfile $::env(REVISION_PINS)]} {
+  foreach pin [split [string trim [exec cat $::env(REVISION_PINS)]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "revision: no instance for pin $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "revision: no net on pin $pin" }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} { error "revision: $pin without access point is on clock net [$net getName]" }
+    puts "revision: $pin had no access point; its net [$net getName] is routed again whole"
+    dict set touched [$net getName] $net
+  }
+}
 puts "revision: $added cells added, $resized resized, $moved_count moved; [dict size $touched] nets to route again"
 
 check_placement -verbose

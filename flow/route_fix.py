@@ -59,20 +59,19 @@ def run_slew_fix(level, out, start):
     return mended, names
 
 
-def run_round(level, out, number, start, report, retries, nets):
-    """Runs one round until it ends or fails for another reason; returns its output."""
-    pins_file = os.path.join(out, "fix_pins.txt")
-    nets_file = os.path.join(out, "fix_nets.txt")
-    with open(nets_file, "w") as handle:
-        handle.write("".join(net + "\n" for net in nets))
+def run_with_access_retries(script, env, pins_file, retries, label):
+    """Runs an OpenROAD script until it ends or fails for another reason; returns its output.
+
+    Each time the router stops on a pin without an access point (DRT-1231),
+    the pin is added to pins_file, which the script reads to route that pin's
+    net again whole, and the script runs again from its start.
+    """
     pins = []
     while True:
         with open(pins_file, "w") as handle:
             handle.write("".join(pin + "\n" for pin in pins))
-        env = dict(os.environ, LEVEL=level, OUT=out, FIX_IN=start, FIX_MARKERS=report,
-                   FIX_ROUND=str(number), FIX_PINS=pins_file, FIX_NETS=nets_file)
         lines = []
-        with subprocess.Popen(["openroad", "-no_init", "-exit", "flow/route_fix.tcl"], env=env,
+        with subprocess.Popen(["openroad", "-no_init", "-exit", script], env=env,
                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as child:
             for line in child.stdout:
                 sys.stdout.write(line)
@@ -83,15 +82,27 @@ def run_round(level, out, number, start, report, retries, nets):
             return output
         found = NO_ACCESS.search(output)
         if not found:
-            sys.exit(f"route fix: round {number} failed with exit code {child.returncode}")
+            sys.exit(f"{label} failed with exit code {child.returncode}")
         pin = found.group(1)
         if pin in pins:
-            sys.exit(f"route fix: round {number}: {pin} without access point again")
+            sys.exit(f"{label}: {pin} without access point again")
         if len(pins) >= retries:
-            sys.exit(f"route fix: round {number}: more than {retries} pins without access point")
+            sys.exit(f"{label}: more than {retries} pins without access point")
         pins.append(pin)
-        print(f"route fix: round {number} stopped on {pin} without access point; "
+        print(f"{label} stopped on {pin} without access point; "
               f"run again with its net routed whole", flush=True)
+
+
+def run_round(level, out, number, start, report, retries, nets):
+    """Runs one round until it ends or fails for another reason; returns its output."""
+    pins_file = os.path.join(out, "fix_pins.txt")
+    nets_file = os.path.join(out, "fix_nets.txt")
+    with open(nets_file, "w") as handle:
+        handle.write("".join(net + "\n" for net in nets))
+    env = dict(os.environ, LEVEL=level, OUT=out, FIX_IN=start, FIX_MARKERS=report,
+               FIX_ROUND=str(number), FIX_PINS=pins_file, FIX_NETS=nets_file)
+    return run_with_access_retries("flow/route_fix.tcl", env, pins_file, retries,
+                                   f"route fix: round {number}")
 
 
 def main():

@@ -24,3 +24,8 @@ set eco_touched_nets placement
 # up to this margin (on run 64's final wires, 285 swaps took setup from
 # -35.8 ps to 0.0 ps in a trial session, before any was taken back for hold).
 set eco_vt_margin 10
+# The clock nets keep their wires through the reroute unless their pins
+# change: routed again, one trunk net of run 82's top read 22 ps slower at
+# FF and 80 scan shifts under it missed hold by up to 13.0 ps after the hold
+# repair had met them on the wires before.
+set eco_keep_clock_wires 1
