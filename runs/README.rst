@@ -29,6 +29,7 @@ The records below explain the runs that changed the plan or the flow:
 * Tenth pass: the last slew misses, the short at slice 1's edge, and trial 74 routed (``tenth_pass.rst``)
 * Eleventh pass: every stage run again from its inputs, and the top's placement (``eleventh_pass.rst``)
 * Twelfth pass: estimates against extraction, lane drivers, and the clock's leaves (``twelfth_pass.rst``)
+* Thirteenth pass: the landed flow from a clean checkout, and the clock wires through the ECO (``thirteenth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -934,3 +935,53 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - -
      - 48,887 (try 7)
      - 6,491.4 (try 7)
+   * - 81
+     - both
+     - ``make signoff`` at 039e99a in a fresh clone with an empty build folder (thirteenth pass): slice SIGNOFF PASS (27 checks) and all slice scripts pass; top route 21 markers, ECO round -25.9 ps and hold FF -13.0 ps, 28 Vt swaps, route fix 0 markers; top SIGNOFF FAIL on slack (hold) and clocks (emptied pending row); flat timing fails on hold; ECO revision's edit stopped on DRT-1231
+     - 0 (sign-off); -19.9 at grt
+     - 0
+     - -12.7 at FF (sign-off, 77 endpoints; flat -12.7)
+     - 0
+     - 0
+     - 48,950
+     - 6,503.8
+   * - 82
+     - rfp
+     - run 80's try 7 (run 81's global route database, same MD5) taken through route, ECO, route fix, final and its signoff run in a scratch clone ahead of run 81; the same results as run 81 byte for byte; the hold misses traced to a clock trunk net that the ECO's whole reroute made 22 ps slower at FF
+     - 0 (sign-off)
+     - 0
+     - -12.7 at FF (sign-off)
+     - 0
+     - 0
+     - 48,950
+     - 6,503.8
+   * - 83
+     - rfp
+     - ECO with the clock wires kept (823 clock nets) on run 82's routed database, route fix, final, signoff run in a scratch clone; hold met, setup -5.2 ps on one lane into slice 3 (an INVx3 ahead of its sized driver); unit clock skew 110.1 ps at SS (flat)
+     - -5.2 (sign-off, 1 endpoint)
+     - -5.2
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0
+     - 48,950
+     - 6,503.8
+   * - 84
+     - rfp
+     - grt to GDS from run 81's clock tree in a scratch clone with the clock wires kept through the ECO and the cells ahead of the lane drivers sized again at grt (9 resized): grt 0.0 ps, no overflow; route 2 markers; ECO -6.7 ps after 27 Vt swaps, the slew fix's repeater on that lane, route fix 0 markers; final setup and hold met; signoff run's slack items all pass; unit clock skew 118.3 ps at SS (flat, a miss)
+     - 0.0 (final; sign-off met); 0.0 at grt
+     - 0
+     - met (final; sign-off met)
+     - 0
+     - 0
+     - 48,964
+     - 6,504.2
+   * - 85
+     - rfp
+     - ECO revision on run 81's base in a scratch clone with the edit stage run again past DRT-1231 (one pin): 261 cells moved and 18 Vt-swapped (0.57%), route fix 0 markers; rfp_eco signoff run passes frozen, routing and LVS and fails slack on the base's hold misses
+     - 0.0 (flow); port paths +140.1
+     - -
+     - -12.7 at FF (sign-off, the base's)
+     - -
+     - 0
+     - 48,950
+     - -

@@ -11,98 +11,112 @@ SRAMs in all. The chip holds four units, one per HBM3E stack.
 
 ![rfp_slice after routing](runs/rfp_slice_final.png)
 
-*`rfp_slice` after detailed routing, its routed ECO and its Vt swaps (run 44
-of the run table): the eight banks in two rows of four, the registers of each
-bank's queue coloured in the channel beside its pins, other logic grey, the
-lane, grant and result logic in the north band. The routed top after its ECO,
-slew fix and route fix (run 77) is in `runs/rfp_final.png`.*
+*`rfp_slice` after detailed routing, its routed ECO and its Vt swaps (run 81
+of the run table, whose slice databases are those of run 44 byte for byte):
+the eight banks in two rows of four, the registers of each bank's queue
+coloured in the channel beside its pins, other logic grey, the lane, grant
+and result logic in the north band. The routed top of run 81, after its
+ECO, slew fix and route fix, is in `runs/rfp_final.png`.*
 
-**Status: signed off at both levels on the build folder's databases; a
-clean checkout rebuilds the signed-off slice but not the signed-off top
-(open, runs 78 and 79). The top's flow has changed since (run 80) and has
-been judged at global route only; no `make signoff` has run on it.** On
-commit 7c1765a's flow and
-databases (the slice's from run 44; the top's from run 71 up to its ECO and
-run 77 from its route fix on), `make signoff` passed all 16 of its steps:
-`rfp_slice` and `rfp` each end **SIGNOFF PASS**, and every measurement
-script passes (flat timing through the hierarchy, clock insertion and skew,
-SLVT share, utilization, scan flush of all 9 chains, four-state reset). The RTL is frozen (see the plan's RTL
+**Status: one `make signoff` from a clean checkout (run 81: commit 039e99a
+in a fresh clone with an empty build folder) signs off `rfp_slice` and not
+`rfp`.** `rfp_slice` ends **SIGNOFF PASS** (27 checks) and every slice
+script passes. `rfp` ends **SIGNOFF FAIL**: hold misses by 12.7 ps at FF
+and 4.2 ps at TT on 77 endpoints, scan shifts of the result window (slack, open), and
+the clocks check fails only because the pending row rfp:clocks has nothing
+left under it. Flat timing fails on the same hold. Everything else at the
+top passes: setup (0 ps, where the scan lockups borrow), clock slew (33.6 ps
+against run 79's 62.2), signal slew, DRC, LVS, routing, IR, insertion and
+skew (464.4 and 94.5 ps at SS, flat), scan flush of all 9 chains, four-state
+reset, SLVT share and utilization. The RTL is frozen (see the plan's RTL
 freeze section; three changes since, each with its reason).
 
-* Run 79, the top as a clean checkout built it on 5ba933c's flow, failed
-  its signoff run on 6.0 ps of setup at two request lanes into slice 2 and
-  62.2 ps of clock slew at TT (limit 60) on three window registers; both
-  are pending rows (`runs/eleventh_pass.rst`).
-* Run 80 (`runs/twelfth_pass.rst`) changed the top's flow at the causes.
-  The estimates take per-layer capacitance fitted to the extraction of a
-  routed top, which cut the global route's optimism on the worst paths from
-  66 to 10 ps (top registers) and from 73 to 32 ps (the slices' results).
-  The cell that drives each request lane over an upper slice into slice 2
-  or 3 is sized up to a BUFx12f or INVx11 after the global route's repair,
-  since run 79's miss was a BUFx4 on such a span. The sideband SRAMs are
-  mirrored with their pins east. Window clock leaves, which the old split
-  passed over whenever the tree builder hung a dummy load on them, are
-  split onto copies of their buffer, and the tree stage fails over 50 ps
-  of clock slew at SS. At global route the top reads -19.9 ps (TNS
-  -27.0 ps, hold met, no overflow) on the fitted estimate, against run 79's
-  -54.2 ps on the optimistic one. A first form of the lane fix, a new
-  buffer above every lower-slice pin, routed globally but left the
-  detailed router six times run 79's violations and was dropped. The
-  landed flow's detailed route, ECO and sign-off were not run.
+* Run 81's top misses hold because the ECO takes every wire off and
+  routes the top again: one clock trunk net of the window came back 22 ps
+  slower at FF, after the ECO's hold repair had met those paths on the
+  wires before. Run 82, the same top built ahead of run 81 in a scratch
+  clone from the same global route database, showed it first
+  (`runs/thirteenth_pass.rst`).
+* The flow at this commit keeps the clock nets' wires through the ECO's
+  reroute. On run 82's routed top (run 83) hold then reads +5.6 ps after
+  the reroute and passes sign-off in every mode, but one request lane into
+  slice 3 misses setup by 5.2 ps, and the unit's clock skew reads 110.1 ps
+  at SS against the 100 ps limit: the routed tree's own skew, which run
+  81's reroute had lowered by chance. The global route now sizes again
+  the cells ahead of the sized lane drivers. With both, from run 81's
+  clock tree (run 84), the global route reads setup 0.0 ps at SS with no
+  overflow, the final stage meets setup and hold, and every slack item of
+  the top's signoff run passes; the unit's clock skew reads 118.3 ps at SS
+  on those kept wires, a miss. Neither change has been built from a clean
+  checkout.
 * The ECO revision (rows 445 ps, results 485 ps, install pins on the west
-  edge) is built by `make revision` on the base's final databases and
-  signed off by `make signoff` after the base. It has run only on run 79's
-  top: 264 cells moved (0.55%), frozen and equivalence checks pass, setup
-  -17.0 ps into slice 2, where the reroute moved neighbouring lane wires.
-  It is not signed off. `make handoff` writes each revision's views
-  (`doc/integration.rst`); only the base's were built, from run 79.
+  edge) is built by `make revision` on the base's final databases, and
+  `make signoff` signs it off after the base. In run 81 its edit stage
+  stopped on DRT-1231 (a pin without an access point, on a net that it had
+  not touched), and the slice's ECO configuration failed only on frozen:
+  the sign-off command stops with "frozen.start is the final layout
+  itself" for a level that the ECO leaves unchanged (pending row
+  rfp_slice_eco:frozen, a 'tool:' row; `checks/eco_changes.tcl` stands in
+  and passes, 0 of 30,599 cells changed). The edit stage now runs again
+  with such a pin's net routed whole: on run 81's base (run 85) the
+  revision moved 261 cells and Vt-swapped 18 (0.57%), kept the clock tree
+  and outline (frozen passes), met setup (port paths +140.1 ps) and
+  carried the base's hold misses. No revision is signed off, and release
+  1.0 is not made. `make handoff` was not run on run 81; the base's views
+  in `doc/integration.rst` are still run 79's.
 * The top's DRC ran on the 173 of the die's 864 windows that the sign-off
   command draws; the rest of the die was not run. The sideband SRAMs
   (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
+* Run 81's clone stood outside the project's work area, so its signoff
+  runs found no locked limits to compare (lock: not applicable); the
+  limits files at this commit pass the lock check where the locked limits
+  are present.
 
-The figures below come from commit 7c1765a's `make signoff` run (run 77 for
-the top, run 44 for the slice). Every figure that rests on the SRAM views is
-an estimate, because those views are typical only.
+The figures below come from commit 039e99a's `make signoff` run (run 81).
+Every figure that rests on the SRAM views is an estimate, because those
+views are typical only.
 
 ## Targets and measured results
 
 | target | limit | measured | where |
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
-| setup at SS, slice | 0 ps | +3.9 ps in sign-off's timing; -19.2 ps in the flow's, whose extraction reads the input paths about 23 ps slower | run 44 |
-| setup at SS, top | 0 ps | met on the measured slice views: 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +3.2 ps at the worst register and +3.0 ps at the worst slice input, after 304 Vt swaps (-35.4 ps before them); flat timing 0.0 ps, no endpoint negative. The top as a clean checkout builds it: -6.0 ps in sign-off's timing (2 endpoints), flat -4.6 ps (a miss) | runs 77, 79 |
-| hold at FF and SS | 0 ps | slice +1.9 ps, top +4.8 ps, both in sign-off's timing; flat +4.5 ps at FF | runs 44, 77 |
-| slice port skew | 44.4 ps | 25.9 ps at SS (sign-off clocks check) | run 44 |
-| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +23.1 ps, output +164.7 ps at the routed top (the flow's final timing) | run 77 |
-| clock insertion | at most 595 ps | unit 437.5 ps at SS and 262.0 ps at FF, flat; slice alone 270.3 ps | runs 44, 77 |
-| clock skew | at most 100 ps | unit 82.8 ps at SS and 58.3 ps at FF, flat; slice alone 50.3 ps | runs 44, 77 |
-| clock slew | 60 ps at register pins | slice 30.2 ps at TT (sign-off clocks check); top within 60 ps at every register clock pin (sign-off clocks check); the top as a clean checkout builds it: 62.2 ps at TT on 3 pins (a miss) | runs 44, 77, 79 |
-| signal slew | 320 ps at SS, TT and FF | slice met (sign-off electrical check); top met, worst pin 308.3 ps at SS (sign-off electrical check) | runs 44, 77 |
-| SLVT share | at most 28% per level | slice 10.75%, top 0.96% | runs 44, 77 |
-| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.93% with the slices as macros | runs 44, 77 |
+| setup at SS, slice | 0 ps | +3.9 ps in sign-off's timing; -19.2 ps in the flow's, whose extraction reads the input paths about 23 ps slower | runs 44, 81 |
+| setup at SS, top | 0 ps | 0 ps in sign-off's timing (scan lockup latches, which borrow time); the flow's final timing +0.5 ps at the worst register and 0.0 ps from the slices, after 28 Vt swaps; flat timing met at SS | run 81 |
+| hold at FF and SS | 0 ps | slice +1.9 ps in sign-off's timing; top -12.7 ps at FF and -4.2 ps at TT (a miss: 77 endpoints, scan shifts of the window; +7.5 ps at SS); flat -12.7 ps at FF (a miss) | run 81 |
+| slice port skew | 44.4 ps | 25.9 ps at SS (sign-off clocks check) | run 81 |
+| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +52.2 ps, output +145.8 ps at the routed top (the flow's final timing) | run 81 |
+| clock insertion | at most 595 ps | unit 464.4 ps at SS and 274.5 ps at FF, flat; slice alone 270.3 ps | run 81 |
+| clock skew | at most 100 ps | unit 94.5 ps at SS and 58.4 ps at FF, flat; slice alone 50.3 ps. With the clock wires kept through the ECO (this commit's flow): 110.1 ps (run 83) and 118.3 ps (run 84) at SS, misses | runs 81, 83, 84 |
+| clock slew | 60 ps at register pins | slice 30.2 ps, top 33.6 ps, both at TT (sign-off clocks check) | run 81 |
+| signal slew | 320 ps at SS, TT and FF | slice met; top met, worst pin 316.2 ps at SS (sign-off electrical check) | run 81 |
+| SLVT share | at most 28% per level | slice 10.75%, top 1.63% | run 81 |
+| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.93% with the slices as macros | run 81 |
 | slice outline | 1.4:1 at 53% | 152.28 x 109.35 um (1.39:1) | run 23 |
 | channels between slices | at most 10 um | 9.72 um and 9.99 um | run 36 |
-| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | runs 44, 77 |
-| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | runs 44, 77 |
-| DRC and LVS | no marker beyond a stock block's | slice both pass; top both pass: no router marker after the route fix, LVS without short or open, DRC on the deck's judged rules over the 173 of 864 windows that it ran | runs 44, 77 |
-| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,236, 170,632 in all | runs 44, 77 |
+| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | run 81 |
+| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | run 81 |
+| DRC and LVS | no marker beyond a stock block's | slice both pass; top both pass: no router marker after the route fix, LVS without short or open, DRC on the deck's judged rules over the 173 of 864 windows that it ran | run 81 |
+| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,950, 171,346 in all | run 81 |
 | throughput | 950 rows per 1,000 cycles (900 at depth 4) | 966.9 at the built depth 4, 999.8 at depth 8 (model 966.1 and 999.9) | bench, throughput script |
 | latency | at most 16 cycles | 10 cycles | bench |
 | bench, coverage, mutants | signoff bars | pass at both levels; coverage 100% of lines and branches, mutants 90% (control 85%) at both | `make ci` |
-| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 261.8 mW for the unit (estimates) | runs 44, 77 |
+| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 263.4 mW for the unit (estimates) | run 81 |
 | scan | 8 core chains and 1 APB chain | flush passes on both levels' final netlists (9 chains, 5,037 cycles at the top) | scan flush check |
 | four-state reset | no control output unknown | 0 unknown samples | reset check |
 
 ## Open work
 
-* The top's sign-off from a clean checkout: run 79 failed it (pending rows
-  rfp:slack and rfp:clocks), and the flow of run 80 has not yet been taken
-  through detailed routing, ECO and `make signoff` in one run from an empty
-  build folder. At global route its worst lanes keep a weak cell (an
-  INVx3 into about 55 fF) in the band ahead of the sized span driver,
-  whether the sizing comes before or after the setup repair (runs 80 tries
-  7 and 8); the ECO on extracted wires is left to mend it. Until then the top's sign-off rests on the build folder's
-  databases of runs 71 and 77, not on the repository.
+* The top's sign-off from a clean checkout: run 81 failed it on hold
+  (pending row rfp:slack). This commit's flow keeps the clock wires
+  through the ECO and sizes the cells ahead of the lane drivers at global
+  route (runs 83 and 84), and has not been built from a clean checkout.
+* The unit's clock skew on the routed tree, before any ECO, is 110.1 ps at
+  SS (run 83; 118.3 ps in run 84), from 348.4 ps at one window register to 458.5 ps at
+  another. On the latest, the clock gate's first buffer drives 8 loads
+  (45.2 fF, 58.7 ps of slew at SS) and the split leaf after it takes
+  60.5 ps with its wire. Run 81 met the limit (94.5 ps) only because the
+  ECO's reroute slowed the branch of the earliest.
 * The global route's estimate still reads the slices' result lanes about
   30 ps better than their extraction on the fitted capacitance; the global
   route's repair derates the slices' output arcs for it, which was judged
@@ -113,9 +127,10 @@ an estimate, because those views are typical only.
   driver.
 * The clock slew gate of the tree stage reads register clock pins only, not
   every pin of the tree.
-* The ECO revision's reroute disturbs neighbouring lane wires (-17.0 ps on
-  run 79's top); it has not run on a base that signs off, and no revision
-  level has a signoff run.
+* The ECO revision: its top has not run from a base that signs off, and
+  its edit stage's retry on DRT-1231 has run once (run 85). The slice's
+  ECO configuration stays open on the command's frozen check (a 'tool:'
+  row), so `signoff run --release` cannot pass on it.
 * The top's DRC passes on the windows that the sign-off command drew (173
   of 864); the rest of the die was not run.
 * The router stops (DRT-1231) on a pin without an access point on a net it
@@ -124,10 +139,15 @@ an estimate, because those views are typical only.
   not on this machine.
 * The flow's slice views keep `write_timing_model`'s single output arc, so
   the top's own stages read hold from the slices at the late arrival; flat
-  timing covers those paths. The hand-off views carry both arrivals. A
-  fresh model of the slice's final database differs from the flow's view
-  at one pin (`cred_pop[7]` at 1.44 fF: 330.6 against 316.4 ps); the cause
-  was not found.
+  timing covers those paths. The hand-off views carry both arrivals.
+  `write_timing_model` gives different values in a fresh session than after
+  a timing update: on the slice's final database at SS, 162 of the 1,040
+  delay and check tables of its model read up to 16 ps earlier when it runs first (`cred_pop[7]` at
+  1.44 fF: 316.4 ps, against 330.6 after an update, and 333.7 that the
+  layout's own timing measures). The flow's slice views are written after
+  an update; the hand-off views keep only the model's structure and take
+  every value from the layout. Why the fresh session reads early was not
+  traced.
 * The stage budgets of the plan add up to 865 ps against the 863 ps stage,
   and the slice's input share is 2 ps short of its request path's need on
   paper; the slice meets its 320 ps input budget in sign-off's timing.
