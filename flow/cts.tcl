@@ -434,6 +434,131 @@ if {[info exists leaf_slew_target]} {
   puts "slow leaf: $copies copies in [expr {min($round, 3)}] rounds"
 }
 
+# gated entries against the free registers
+# The tree builder clocks the window's 72 gates as macros, on a tree of their
+# own: on run 81's placement, after this whole stage, the entries' registers
+# read 350.8 to 440.5 ps at SS against 379.4 to 420.6 ps for the registers on
+# the free tree, and routed they set the unit's skew at 118.3 ps (run 84).
+# Where the settings name a buffer, a builder delay buffer with a single
+# load whose gates all run later than the free registers by more than its
+# own delay is taken out, and then each gate whose registers run early by
+# more than the tolerance gets a delay buffer ahead of its own clock pin,
+# round by round. Each gate has a pin of its own, so no other register moves.
+proc gate_groups {block} {
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins [clock_sinks_below [$inst findITerm GCLK]]
+    if {[llength $pins] > 0} { lappend groups [list $inst $pins] }
+  }
+  return $groups
+}
+proc gates_below {output} {
+  set found {}
+  if {[$output getNet] eq "NULL"} { return {} }
+  foreach sink [[$output getNet] getITerms] {
+    if {[[$sink getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$sink getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend found [$inst getName]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      lappend found {*}[gates_below [$inst findITerm Y]]
+    }
+  }
+  return $found
+}
+proc free_mean {gated} {
+  set pins {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {[dict exists $gated [get_full_name $pin]]} continue
+    lappend pins $pin
+  }
+  return [list [mean_arrival $pins] [llength $pins]]
+}
+if {[info exists gate_balance_buffer]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set gated [dict create]
+  foreach group [gate_groups $block] {
+    foreach pin [lindex $group 1] { dict set gated [get_full_name $pin] 1 }
+  }
+  lassign [free_mean $gated] target free_count
+  set means [dict create]
+  foreach group [gate_groups $block] {
+    dict set means [[lindex $group 0] getName] [mean_arrival [lindex $group 1]]
+  }
+  set values [dict values $means]
+  puts [format "gate balance: %d free registers at %.1f ps, %d gates' registers from %.1f to %.1f ps" \
+    $free_count $target [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set bypassed 0
+  while 1 {
+    set found ""
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf* [$inst getName]]} continue
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net eq "NULL"} continue
+      set loads 0
+      foreach sink [$out_net getITerms] {
+        if {[[$sink getMTerm] getIoType] eq "INPUT"} { incr loads }
+      }
+      if {$loads != 1} continue
+      set below [gates_below [$inst findITerm Y]]
+      if {[llength $below] == 0} continue
+      set own [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - \
+        [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+      set earliest [tcl::mathfunc::min {*}[lmap gate $below {dict get $means $gate}]]
+      if {$earliest - $own < $target} continue
+      set found [list $inst $own $earliest [llength $below]]
+      break
+    }
+    if {$found eq ""} break
+    lassign $found inst own earliest count
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set name [$inst getName]
+    foreach sink [$out_net getITerms] {
+      if {[$sink getInst] eq $inst} continue
+      $sink disconnect
+      $sink connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr bypassed
+    puts [format "gate balance: %s out, %.1f ps ahead of %d gates whose earliest registers read %.1f ps" \
+      $name $own $count $earliest]
+    estimate_parasitics -placement
+    foreach group [gate_groups $block] {
+      dict set means [[lindex $group 0] getName] [mean_arrival [lindex $group 1]]
+    }
+  }
+  set delays 0
+  for {set round 0} {$round < 5} {incr round} {
+    set inserted 0
+    foreach group [gate_groups $block] {
+      lassign $group gate pins
+      set early [expr {$target - [dict get $means [$gate getName]]}]
+      if {$early <= $gate_balance_tolerance} continue
+      lassign [$gate getLocation] x y
+      set name gate_delay_[incr delays]
+      insert_buffer -buffer_cell $gate_balance_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+        -buffer_name $name -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      incr inserted
+    }
+    estimate_parasitics -placement
+    foreach group [gate_groups $block] {
+      dict set means [[lindex $group 0] getName] [mean_arrival [lindex $group 1]]
+    }
+    set values [dict values $means]
+    puts [format "gate balance: round %d, %d delay buffers, gates' registers from %.1f to %.1f ps" \
+      $round $inserted [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    if {$inserted == 0} break
+  }
+  lassign [free_mean $gated] target free_count
+  puts [format "gate balance: %d out, %d delay buffers, free registers at %.1f ps" $bypassed $delays $target]
+}
+
 # slice branch
 # Left on the tree, the four slice clock pins shared one leaf in the middle
 # of the die (120 ps of wire) and the top's registers were delayed to the

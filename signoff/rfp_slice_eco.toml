@@ -21,9 +21,11 @@ name = "shift"
 sdc = ["constraints/rfp_slice_shift.sdc"]
 
 # The revision does not change the slice, so its database is the base's,
-# held whole against itself.
+# held whole against the DEF that the base's final stage writes from it. The
+# command refuses the database as its own start ("frozen.start is the final
+# layout itself"), so the start is the same layout in the other format.
 [frozen]
-start = "build/rfp_slice/final.odb"
+start = "build/rfp_slice/final.def"
 keep = ["clock_tree", "outline", "pins", "pin_order"]
 
 # Port budgets between the levels, derived in the plan under Constraints and budgets.

@@ -4,6 +4,11 @@
 set sram_master fakeregfile_64x64
 set sink_cluster_size 20
 set sink_cluster_diameter 30
+# The builder grouped the window's 72 clock gates four at a time over up to
+# 305 um (18 leaf buffers, 131 um of wire a gate), and their registers read
+# 93 ps apart before the balance below. Groups of at most six over at most
+# 50 um left 61 ps (run 87).
+set clock_tree_args {-macro_clustering_size 6 -macro_clustering_max_diameter 50}
 set hold_margin 10
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set branch_delay_buffer BUFx4_ASAP7_75t_L
@@ -18,6 +23,10 @@ set leaf_reach 30.0
 set gated_leaf_span 30.0
 set gated_leaf_buffer BUFx4_ASAP7_75t_L
 set slice_pin_tolerance 10.0
+# The window's gates against the free registers: a delay buffer ahead of a
+# gate adds about 20 ps at SS, so a gate early by more than 12 ps gets one.
+set gate_balance_buffer BUFx4_ASAP7_75t_L
+set gate_balance_tolerance 12.0
 # Routed, run 79's tree read 62.2 ps at TT at the pin that its placement
 # estimate put at 54.9 ps at SS, so the tree must reach 50 ps at SS here.
 set clock_slew_target 50.0
