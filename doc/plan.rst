@@ -512,7 +512,25 @@ nearest register leaf, the leaves behind the window's entry gates are split
 into groups no wider than 30 um, each on a copy of the leaf buffer fed from
 the same net (so the split adds no level), and each sideband SRAM
 clock pin gets a buffer of its own fed from above a register leaf, as in
-the slice. The tree stage fails if any register clock pin reads over 50 ps
+the slice.
+
+The tree builder clocks the window's 72 entry gates as macros, on a tree of
+their own. Left to cluster them as it chose, it grouped them four at a time
+over up to 305 um, and the entries' registers read 350.8 to 440.5 ps at SS
+on the tree stage's estimates against 379.4 to 420.6 ps for the registers on
+the free tree; routed, with the clock wires kept through the ECO, they set
+the unit's skew at 118.3 ps (run 84). Before the slice branch is balanced each gate
+whose registers run earlier than the free registers' mean by more than 12 ps
+gets a delay buffer ahead of its own clock pin, round by round (each gate
+has a pin of its own, so no other register moves). A builder delay buffer
+with a single load whose gates all run later than that mean by more than
+its own delay is taken out first. On run 81's placement the top's registers
+then read 379.4 to 443.9 ps at SS after the tree stage (run 87). Clustered
+six at most over at most 50 um, the gates came to 380.1 to 423.3 ps, but the
+global route then stopped on GRT-0228 (an edge's usage at 65535) in its
+setup repair, so the builder's own clustering stands.
+
+The tree stage fails if any register clock pin reads over 50 ps
 of slew at SS on its estimates, since routing adds about 13% (see the
 repair margins).
 

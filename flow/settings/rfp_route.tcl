@@ -4,11 +4,12 @@
 set sram_master fakeregfile_64x64
 set sink_cluster_size 20
 set sink_cluster_diameter 30
-# The builder grouped the window's 72 clock gates four at a time over up to
-# 305 um (18 leaf buffers, 131 um of wire a gate), and their registers read
-# 93 ps apart before the balance below. Groups of at most six over at most
-# 50 um left 61 ps (run 87).
-set clock_tree_args {-macro_clustering_size 6 -macro_clustering_max_diameter 50}
+# The builder groups the window's 72 clock gates four at a time over up to
+# 305 um (18 leaf buffers, 131 um of wire a gate). Groups of at most six over
+# at most 50 um brought their registers from 93 to 61 ps apart before the
+# balance below, but the global route then stopped in its setup repair on
+# GRT-0228, an edge's usage at 65535 (run 87), so the builder's own
+# clustering stands.
 set hold_margin 10
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set branch_delay_buffer BUFx4_ASAP7_75t_L
