@@ -137,11 +137,21 @@ if {![info exists fix_slew_buffer]} {
           [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]]
         lassign [lindex [lsort -real -index 0 $moves] 0] - x y
       }
+      # A span that the global route kept from repair is marked do-not-touch,
+      # and insert_buffer refuses such a net (run 89: RSZ-3017 on
+      # u_slice3/req_bank[19]), so the mark comes off for the repeater and
+      # goes back on both halves.
+      set kept [$dbnet isDoNotTouch]
+      if {$kept} { $dbnet setDoNotTouch 0 }
       set name slew_fix_[incr added]
       insert_buffer -buffer_cell $fix_slew_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       # insert_buffer appends a number to the names that it is given
       set new_net [$load getNet]
+      if {$kept} {
+        $dbnet setDoNotTouch 1
+        $new_net setDoNotTouch 1
+      }
       set inst ""
       foreach iterm [$new_net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set inst [$iterm getInst] }
