@@ -30,6 +30,7 @@ The records below explain the runs that changed the plan or the flow:
 * Eleventh pass: every stage run again from its inputs, and the top's placement (``eleventh_pass.rst``)
 * Twelfth pass: estimates against extraction, lane drivers, and the clock's leaves (``twelfth_pass.rst``)
 * Thirteenth pass: the landed flow from a clean checkout, and the clock wires through the ECO (``thirteenth_pass.rst``)
+* Fourteenth pass: the window's clock gates balanced, and a clean run of the landed flow (``fourteenth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -984,4 +985,54 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - -
      - 0
      - 48,950
+     - -
+   * - 86
+     - both
+     - ``make signoff`` at 4f25a72 in a fresh clone (fourteenth pass), stopped in the slice's detailed route: its top would repeat run 84's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 87
+     - rfp
+     - clock tree and global route on run 81's placement in scratch clones: try 1, each window gate early of the free registers delayed at its own pin (33 delay buffers, 2 builder delay buffers out), the top's registers 379.4 to 443.9 ps at SS after the tree stage (run 84: 349.8 to 443.9), grt no overflow; try 2, the gates clustered six at most over 50 um as well (380.1 to 423.3 ps), grt stopped on GRT-0228 in its setup repair
+     - -4.3 at cts; 0.0 at grt (try 1)
+     - -
+     - 0.0 at grt (try 1)
+     - 0 (try 1)
+     - -
+     - 48,686 at grt (try 1)
+     - 6,478.5 at grt (try 1)
+   * - 88
+     - both
+     - ``make signoff`` at 35f01d7 (try 2's flow) in a fresh clone, stopped in the slice's build once try 2's global route had stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 89
+     - both
+     - ``make signoff`` at 615bf09 in a fresh clone beside the locked limits: slice SIGNOFF PASS (28 checks, lock included) and all slice scripts pass; top grt 0.0 ps, route 0 markers, ECO before -30.2 ps, round 1 -88.9 ps on the lane req_bank[19] to slices 1 and 3 (662 ps of slew at slice 3's pin); the route fix's slew fix stopped on RSZ-3017 (a do-not-touch span); no top final database
+     - -88.9 (ECO, top); 0.0 at grt
+     - -
+     - -0.6 at FF (ECO, top)
+     - 0
+     - 1 after the ECO
+     - 48,686 at grt
+     - 6,478.5 at grt
+   * - 90
+     - both
+     - each stage of run 89 run again from its inputs at 615bf09: every slice stage and the top's synth to route the same, but the top's placement (repeater orientation, as in run 78); the tree stage gives the same database from either placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - -

@@ -1,5 +1,5 @@
 Fourteenth pass: the window's clock gates balanced, and a clean run of the landed flow
-=====================================================================================
+======================================================================================
 
 Runs 86 to 90 of the run table. Runs 86, 88 and 89 are ``make signoff`` in
 fresh clones with empty build folders, each cloned beside the locked limits
@@ -79,3 +79,94 @@ Run 88: stopped
 Run 88 was ``make signoff`` at 35f01d7, the commit with try 2. It was
 stopped in the slice's build once try 2's global route had stopped on
 GRT-0228, since its top would stop there too.
+
+Run 89: ``make signoff`` at 615bf09
+-----------------------------------
+
+Run 89 is ``make signoff`` at 615bf09 (try 1's flow) in a fresh clone with
+an empty build folder, beside the locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result (the step's own lines)
+   * - ``build_rfp_slice``
+     - PASS in 2,490 s; ``final.odb`` and the SS view are those of runs 44
+       and 81 byte for byte
+   * - slice scripts
+     - floorplan, SLVT share, utilization, scan flush, clock tree: PASS
+   * - ``signoff_rfp_slice``
+     - ``SIGNOFF PASS rfp_slice: 28 passed``, the lock check among them
+       (``PASS lock 2 of 2 items passed``)
+   * - top placement
+     - differs from run 81's in the orientation of 7 repeaters of the scan
+       enable (``Mirrored 18141 instances`` against 18142); the tree stage's
+       database is that of run 87's try 1 byte for byte
+   * - top global route
+     - ``SS: setup WNS 0.0 ps, hold WNS 0.0 ps``, no overflow, 48,686 cells
+       (the same database as try 1's)
+   * - top detailed route
+     - ``detailed route: 0 markers left``
+   * - top ECO
+     - ``eco: before, setup SS -30.2 ps, hold FF 0.6 ps``; ``round 1, 854
+       clock nets keep their wires``, 1 marker; ``eco: round1, setup SS
+       -88.9 ps, hold FF -0.6 ps, hold SS 18.2 ps, 2 slew misses``; ``vt
+       swap, 3 cells to SLVT``, ``setup SS -88.9 ps``
+   * - top route fix
+     - stopped in its slew fix: ``[ERROR RSZ-3017] insertBufferBeforeLoad:
+       Failed to insert buffer before load for load pin
+       'u_slice3/req_bank[19]'``; ``FAIL build_rfp 6334 s``
+
+The worst path after the ECO's round is the request lane ``req_bank[19]``,
+one net from a sized span driver to both ``u_slice1`` and ``u_slice3``:
+
+.. code-block:: text
+
+   u_dispatch.req_bank[19]$_DFF_P_/QN (SDFHx1)               79.0  527.9
+   _39972_/Y (INVx3_ASAP7_75t_SL)                3.2 fF       11.7  540.3
+   load_slew21360/Y (BUFx16f_ASAP7_75t_SL)      62.7 fF       24.3  565.0
+   u_slice3/req_bank[19] (rfp_slice)     slew 662.0 ps       220.1  785.1
+   slack                                                           -88.9
+
+(``u_slice1/req_bank[19]`` on the same net: -62.2 ps.) The global route kept
+the net from repair as a span (``span drivers: 626 sized up, 706 spans kept
+from repair``), marked do-not-touch, and read it met; the detailed route's
+extraction read -30.2 ps, and the ECO's whole reroute -88.9 ps. The slew
+fix then stopped: ``insert_buffer`` refuses a do-not-touch net. The fix in
+2e5eca7 lifts the mark for the repeater and sets it again on both halves.
+It was not run: run 89 was started again from its fix stage at that commit
+and stopped at once when the session's time ran short, so run 89's top has
+no final database and no signoff run. Even with the repeater, the lane's
+setup rests on how the router takes this one net.
+
+Run 90: each stage run again from its inputs
+--------------------------------------------
+
+``scripts/repro_stage.py`` on run 89's build folder, at 615bf09, one stage
+at a time at the flow's 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages
+     - outputs
+   * - ``rfp_slice``
+     - synth, floorplan, gplace, stitch, place, cts, grt, route, eco, fix,
+       final, gds, abstract
+     - all the same (the GDS apart from its dates)
+   * - ``rfp``
+     - synth, floorplan, gplace, stitch, cts, grt, route
+     - all the same
+   * - ``rfp``
+     - place
+     - ``place.odb`` and ``place.def`` differ in the orientation of the scan
+       enable's repeaters (``wire16125 ... FS`` against ``S``), as in run
+       78; ``place_timing.rpt`` is the same
+
+The top's ECO, fix, final and GDS stages were not run again: run 89 has no
+fix stage or later to compare with. The placement's mirroring differs from
+run to run, and the tree stage's legalization gives one and the same
+database from either (runs 81 and 89), so the top's stages from the clock
+tree on repeat.

@@ -18,61 +18,54 @@ coloured in the channel beside its pins, other logic grey, the lane, grant
 and result logic in the north band. The routed top of run 81, after its
 ECO, slew fix and route fix, is in `runs/rfp_final.png`.*
 
-**Status: one `make signoff` from a clean checkout (run 81: commit 039e99a
-in a fresh clone with an empty build folder) signs off `rfp_slice` and not
-`rfp`.** `rfp_slice` ends **SIGNOFF PASS** (27 checks) and every slice
-script passes. `rfp` ends **SIGNOFF FAIL**: hold misses by 12.7 ps at FF
-and 4.2 ps at TT on 77 endpoints, scan shifts of the result window (slack, open), and
-the clocks check fails only because the pending row rfp:clocks has nothing
-left under it. Flat timing fails on the same hold. Everything else at the
-top passes: setup (0 ps, where the scan lockups borrow), clock slew (33.6 ps
-against run 79's 62.2), signal slew, DRC, LVS, routing, IR, insertion and
-skew (464.4 and 94.5 ps at SS, flat), scan flush of all 9 chains, four-state
-reset, SLVT share and utilization. The RTL is frozen (see the plan's RTL
-freeze section; three changes since, each with its reason).
+**Status: neither level of the landed flow is signed off from a clean
+checkout at this commit.** The last clean run (run 89: `make signoff` at
+615bf09 in a fresh clone with an empty build folder, beside the locked
+limits) signs off `rfp_slice` (**SIGNOFF PASS**, 28 checks, the lock check
+among them; every slice script passes) and did not finish `rfp`: its top
+build stopped in the route fix. The top's last full sign-off run is run
+81's at 039e99a, **SIGNOFF FAIL** on hold (-12.7 ps at FF), whose figures
+the table below keeps.
 
-* Run 81's top misses hold because the ECO takes every wire off and
-  routes the top again: one clock trunk net of the window came back 22 ps
-  slower at FF, after the ECO's hold repair had met those paths on the
-  wires before. Run 82, the same top built ahead of run 81 in a scratch
-  clone from the same global route database, showed it first
-  (`runs/thirteenth_pass.rst`).
-* The flow at this commit keeps the clock nets' wires through the ECO's
-  reroute. On run 82's routed top (run 83) hold then reads +5.6 ps after
-  the reroute and passes sign-off in every mode, but one request lane into
-  slice 3 misses setup by 5.2 ps, and the unit's clock skew reads 110.1 ps
-  at SS against the 100 ps limit: the routed tree's own skew, which run
-  81's reroute had lowered by chance. The global route now sizes again
-  the cells ahead of the sized lane drivers. With both, from run 81's
-  clock tree (run 84), the global route reads setup 0.0 ps at SS with no
-  overflow, the final stage meets setup and hold, and every slack item of
-  the top's signoff run passes; the unit's clock skew reads 118.3 ps at SS
-  on those kept wires, a miss. Neither change has been built from a clean
-  checkout.
+* Run 89's top: global route setup 0.0 ps with no overflow, detailed
+  route 0 markers, then the ECO's whole reroute took one request lane
+  (`req_bank[19]`, one net from a sized span driver to slices 1 and 3)
+  from -30.2 ps to -88.9 ps at SS, with 662 ps of slew at slice 3's pin,
+  and the route fix's slew fix stopped on RSZ-3017: `insert_buffer`
+  refuses the do-not-touch mark that the global route puts on the spans.
+  This commit lifts the mark for the slew fix's repeater; that has not
+  run, and the lane's setup still rests on how the router takes that one
+  net (`runs/fourteenth_pass.rst`).
+* The unit's clock skew: the tree builder clocks the window's 72 entry
+  gates on a tree of their own and left their registers 93 ps apart. The
+  tree stage now delays each gate that runs early of the free registers
+  at its own clock pin (run 87): on run 81's placement the top's registers
+  read 379.4 to 443.9 ps at SS after the tree stage against 349.8 to
+  443.9, and 402.0 to 464.7 ps at global route against 360.6 to 465.6. No
+  routed top of this tree has been extracted, so the unit's skew on it
+  is not measured. Clustering the gates more tightly gave a narrower tree
+  but stopped the global route on GRT-0228.
+* Reproduction (run 90): every slice stage and the top's stages from
+  synthesis to detailed route, run again from run 89's inputs, write the
+  same databases, but for the top's placement, whose repeater
+  orientations differ from run to run; the tree stage gives one database
+  from either.
 * The ECO revision (rows 445 ps, results 485 ps, install pins on the west
   edge) is built by `make revision` on the base's final databases, and
-  `make signoff` signs it off after the base. In run 81 its edit stage
-  stopped on DRT-1231 (a pin without an access point, on a net that it had
-  not touched), and the slice's ECO configuration failed only on frozen:
-  the sign-off command stops with "frozen.start is the final layout
-  itself" for a level that the ECO leaves unchanged (pending row
-  rfp_slice_eco:frozen, a 'tool:' row; `checks/eco_changes.tcl` stands in
-  and passes, 0 of 30,599 cells changed). The edit stage now runs again
-  with such a pin's net routed whole: on run 81's base (run 85) the
-  revision moved 261 cells and Vt-swapped 18 (0.57%), kept the clock tree
-  and outline (frozen passes), met setup (port paths +140.1 ps) and
-  carried the base's hold misses. No revision is signed off, and release
-  1.0 is not made. `make handoff` was not run on run 81; the base's views
-  in `doc/integration.rst` are still run 79's.
+  `make signoff` signs it off after the base. It has not run on a base
+  from this flow. On run 81's base (run 85) it moved 261 cells and
+  Vt-swapped 18 (0.57%), kept the clock tree and outline (frozen passes)
+  and met setup. The slice's ECO configuration now holds the slice
+  against the DEF that the base's final stage writes, since the sign-off
+  command refuses the database as its own start; on run 81's build its
+  frozen check passes (4 of 4 items). No revision is signed off, release
+  1.0 is not made, and `make handoff` has not run on a signed-off base;
+  the views in `doc/integration.rst` are still run 79's.
 * The top's DRC ran on the 173 of the die's 864 windows that the sign-off
   command draws; the rest of the die was not run. The sideband SRAMs
   (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
-* Run 81's clone stood outside the project's work area, so its signoff
-  runs found no locked limits to compare (lock: not applicable); the
-  limits files at this commit pass the lock check where the locked limits
-  are present.
 
-The figures below come from commit 039e99a's `make signoff` run (run 81).
+The figures below come from commit 039e99a's `make signoff` run (run 81), the last with a signed-off top run, but for the slice's sign-off count and the ECO notes.
 Every figure that rests on the SRAM views is an estimate, because those
 views are typical only.
 
@@ -108,15 +101,20 @@ views are typical only.
 ## Open work
 
 * The top's sign-off from a clean checkout: run 81 failed it on hold
-  (pending row rfp:slack). This commit's flow keeps the clock wires
-  through the ECO and sizes the cells ahead of the lane drivers at global
-  route (runs 83 and 84), and has not been built from a clean checkout.
-* The unit's clock skew on the routed tree, before any ECO, is 110.1 ps at
-  SS (run 83; 118.3 ps in run 84), from 348.4 ps at one window register to 458.5 ps at
-  another. On the latest, the clock gate's first buffer drives 8 loads
-  (45.2 fF, 58.7 ps of slew at SS) and the split leaf after it takes
-  60.5 ps with its wire. Run 81 met the limit (94.5 ps) only because the
-  ECO's reroute slowed the branch of the earliest.
+  (pending row rfp:slack), and run 89 stopped in the route fix. The next
+  clean run is `make signoff` at this commit.
+* The request lanes into the lower slices: setup on them rests on how the
+  router takes each lane. Run 89's ECO reroute left `req_bank[19]` at
+  -88.9 ps (run 84: a lane at -6.7 ps, mended by the slew fix's repeater).
+  The spans are kept from repair at global route, so the ECO cannot size
+  or buffer them, and its whole reroute takes their wires too.
+* The unit's clock skew on a routed tree with the gate balance is not
+  measured yet (run 87 judged it at the tree stage and global route only).
+  The late end is the window gates that the builder put behind its delay
+  buffers; the balance only delays early gates.
+* The global route stopped on GRT-0228 (an edge's usage at 65535) with the
+  window's gates clustered six at most over 50 um; why was not found, as
+  the router's source is not on this machine.
 * The global route's estimate still reads the slices' result lanes about
   30 ps better than their extraction on the fitted capacitance; the global
   route's repair derates the slices' output arcs for it, which was judged
@@ -129,8 +127,8 @@ views are typical only.
   every pin of the tree.
 * The ECO revision: its top has not run from a base that signs off, and
   its edit stage's retry on DRT-1231 has run once (run 85). The slice's
-  ECO configuration stays open on the command's frozen check (a 'tool:'
-  row), so `signoff run --release` cannot pass on it.
+  ECO configuration's frozen check starts from the base's final DEF; it
+  passed on run 81's build, and has not run inside `make signoff`.
 * The top's DRC passes on the windows that the sign-off command drew (173
   of 864); the rest of the die was not run.
 * The router stops (DRT-1231) on a pin without an access point on a net it
