@@ -45,6 +45,42 @@ if {$grt_setup_repair} {
     set_timing_derate -cell_delay -late 1.05 [get_lib_cells -quiet */rfp_slice]
   }
 }
+# Where the settings give a reach, a span's driver that stands farther than
+# that across from its slice pins' column is moved over the column, where it
+# stands above the upper slice: run 89's worst lane after the ECO,
+# u_slice3/req_bank[19], had its BUFx16f 116.5 um west of the column and
+# drove that wire's 4.2 kOhm ahead of the 120 um span (220.1 ps of wire,
+# 662 ps of slew at the pin). Moved, the driver's own input net carries the
+# run across, and the setup repair after it may buffer that net. A span
+# whose pins stand in more than one column, or whose driver would land on a
+# block, stays where it is.
+set span_moves 0
+proc move_span_driver {driver net} {
+  global span_driver_reach
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs {}
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] isBlock]} { lappend xs [lindex [$other getAvgXY] 1] }
+  }
+  set xs [lsort -integer $xs]
+  if {[lindex $xs end] - [lindex $xs 0] > $dbu} return
+  set column [lindex $xs 0]
+  set box [$driver getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {abs($centre - $column) <= $span_driver_reach * $dbu} return
+  set x [expr {$column - [$box getDX] / 2}]
+  set y [$box yMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set b [$inst getBBox]
+    if {$x + [$box getDX] > [$b xMin] && $x < [$b xMax] && $y + [$box getDY] > [$b yMin] && $y < [$b yMax]} return
+  }
+  puts [format "span drivers: %s of %s moved from %.2f to %.2f um" [$driver getName] [$net getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {$x / double($dbu)}]]
+  $driver setLocation $x $y
+  incr ::span_moves
+}
 # span drivers
 # The request lanes into the lower slices cross an upper slice on M7 with
 # no room for a buffer, and the repair left a BUFx3 or BUFx4 to drive the
@@ -78,18 +114,25 @@ if {[info exists span_driver_buffer]} {
       }
       [$iterm getNet] setDoNotTouch 1
       incr kept
+      if {[info exists span_driver_reach]} { move_span_driver $driver [$iterm getNet] }
     }
   }
   puts "span drivers: $sized sized up, $kept spans kept from repair"
+  if {[info exists span_driver_reach]} {
+    puts "span drivers: $::span_moves moved over their pins' column"
+  }
   # A sized-up driver loads the cell ahead of it more than the repair saw:
   # on run 82's routed top an INVx3 drove a BUFx12f's 36.5 fF and 22 fF of
   # wire, and that lane into slice 3 missed setup by 9.5 ps after the ECO's
   # swaps. So the setup repair runs again by sizing alone, the spans kept.
-  if {$sized > 0 && $grt_setup_repair} {
+  if {($sized > 0 || $span_moves > 0) && $grt_setup_repair} {
     if {[info exists grt_block_output_derate]} {
       set_timing_derate -cell_delay -late $grt_block_output_derate [get_lib_cells -quiet */rfp_slice]
     }
-    repair_timing -setup -setup_margin $grt_setup_margin -sequence "sizeup,swap,vt_swap" {*}$grt_setup_args
+    # with drivers moved, their input nets may take repeaters too
+    set sequence "sizeup,swap,vt_swap"
+    if {$::span_moves > 0} { set sequence "sizeup,swap,buffer,vt_swap" }
+    repair_timing -setup -setup_margin $grt_setup_margin -sequence $sequence {*}$grt_setup_args
     if {[info exists grt_block_output_derate]} {
       set_timing_derate -cell_delay -late 1.05 [get_lib_cells -quiet */rfp_slice]
     }

@@ -74,6 +74,8 @@ set grt_block_output_derate 1.15
 set span_pin_pattern {^req_}
 set span_driver_buffer BUFx12f_ASAP7_75t_SL
 set span_driver_inverter INVx11_ASAP7_75t_SL
+# a span driver farther than this across from its pins moves over them (um)
+set span_driver_reach 10.0
 # long nets onto the upper layers by their resistance (see the global route)
 set grt_resistance_aware 1
 # The slices' side strips outside their obstruction are shut on M6, where
