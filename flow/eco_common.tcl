@@ -30,9 +30,16 @@ proc legalize_changed {masters {locations {}}} {
 # its instance in ::vt_inst; a clock-tree cell is never swapped.
 proc swap_to_slvt {cell} {
   set inst [sta::sta_to_db_inst $cell]
+  # A register or latch whose only clock net is at its clock input is a
+  # sink of the tree, not part of it, and may be swapped where the settings
+  # allow it; a clock buffer or gate never is.
+  global eco_vt_registers
+  set sink [expr {[info exists eco_vt_registers] && $eco_vt_registers
+    && ![string match ICG* [[$inst getMaster] getName]]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {!$sink || [[$iterm getMTerm] getIoType] ne "INPUT"} { return 0 }
   }
   if {![regsub {_ASAP7_75t_L$} [get_property $cell ref_name] {_ASAP7_75t_SL} faster]} { return 0 }
   set library [get_lib_cells -quiet */$faster]

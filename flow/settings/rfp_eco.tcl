@@ -29,3 +29,8 @@ set eco_vt_margin 10
 # FF and 80 scan shifts under it missed hold by up to 13.0 ps after the hold
 # repair had met them on the wires before.
 set eco_keep_clock_wires 1
+# A register that launches a missing path may be swapped too: on run 92's
+# rerouted wires the swaps stopped at -1.4 ps, every cell of the worst lane
+# (u_dispatch.req_bank[15] to u_slice3) in SLVT but its launching register,
+# and flat timing read -1.3 ps on that lane.
+set eco_vt_registers 1
