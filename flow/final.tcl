@@ -14,7 +14,10 @@ set block [ord::get_db_block]
 set swaps 0
 foreach line [split [exec cat $out/eco_vt_swaps.txt] \n] {
   if {[string trim $line] eq ""} continue
-  lassign $line name master_name
+  # read as words, not as a Tcl list, so that an escaped bracket in a
+  # register's name stays as the database holds it (run 97: read as a list,
+  # u_dispatch.req_bank\[15\]$_DFF_P_ lost its backslashes and was not found)
+  lassign [regexp -all -inline {\S+} $line] name master_name
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} { error "vt swap: no $name or no $master_name" }
