@@ -31,6 +31,7 @@ The records below explain the runs that changed the plan or the flow:
 * Twelfth pass: estimates against extraction, lane drivers, and the clock's leaves (``twelfth_pass.rst``)
 * Thirteenth pass: the landed flow from a clean checkout, and the clock wires through the ECO (``thirteenth_pass.rst``)
 * Fourteenth pass: the window's clock gates balanced, and a clean run of the landed flow (``fourteenth_pass.rst``)
+* Fifteenth pass: the lane drivers over their columns, and the last picosecond (``fifteenth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -1036,3 +1037,73 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - -
      - -
      - -
+   * - 91
+     - both
+     - ``make signoff`` at 8cd8302 in a fresh clone beside the locked limits (fifteenth pass): slice SIGNOFF PASS (28 checks) and all slice scripts pass, final database the same file as runs 44, 81 and 89; stopped in the top's global route for run 92
+     - +3.9 (slice, sign-off)
+     - -
+     - +1.9 at FF (slice, sign-off)
+     - -
+     - 0 (slice)
+     - 30,599 (slice)
+     - 3,784.3 (slice)
+   * - 92
+     - both
+     - ``make signoff`` at f8e81ab in a fresh clone beside the locked limits: slice SIGNOFF PASS (28 checks), all slice scripts pass; top: 73 lane drivers moved over their columns at grt, route 1 marker, ECO -18.0 then -14.9 ps, 15 Vt swaps to -1.4 ps, route fix 0 markers; rfp SIGNOFF OPEN on slack alone (setup -1.4 ps at SS on u_dispatch.req_bank[15] to u_slice3, 1 endpoint; 28 checks pass); unit skew 85.6 ps at SS (pass); flat timing -1.3 ps at SS (a miss); slice ECO revision SIGNOFF PASS
+     - -1.4 (sign-off, top); 0.0 at grt
+     - -3.6 (flat)
+     - +0.1 at FF (sign-off, top)
+     - 0
+     - 0
+     - 48,704
+     - 6,483.7
+   * - 93
+     - rfp
+     - f8e81ab's grt (7 threads) on run 89's tree database in a scratch clone, then route and ECO: the same grt.odb and route.odb as run 92; lane req_bank[19] now 118.8 um of M7 and 16 vias; slice request pins' slack, grt less extracted: median -0.2 ps, 90th percentile 35.0, largest 130.8
+     - -1.4 (ECO after Vt swaps); 0.0 at grt
+     - -
+     - +0.1 at FF (ECO)
+     - 0
+     - 1 after the ECO
+     - 48,686 at grt
+     - 6,478.5 at grt
+   * - 94
+     - rfp
+     - run 93's grt with the slew repair run again after the moves (18 buffers in 14 nets): to_slice -26.5 ps at grt, rejected
+     - -26.5 at grt
+     - -26.5
+     - 0.0 at grt
+     - 0
+     - -
+     - -
+     - -
+   * - 95
+     - rfp
+     - run 93's grt with a repeater halfway along each moved driver's input over 60 um: stopped, the first insert_buffer not back after 25 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 96
+     - rfp
+     - run 93's ECO at 4 threads with registers among the Vt swaps: stopped in its detailed route, superseded by run 97
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 97
+     - both
+     - ``make signoff`` at cd05969, then a00a089, on a copy of run 92's build folder: the ECO's Vt swaps take the lane's launching registers (26 swaps, ECO setup 0.0 ps); the first final stage stopped on a register's escaped name, mended at a00a089; final setup and hold met, flat timing passes, every project script passes; rfp signoff fails only on the pending row rfp:slack having nothing under it (every slack item passes); with the row removed (905e067) the sign-off command on the same build gives SIGNOFF PASS rfp (30 checks)
+     - 0.0 (sign-off, top)
+     - 0.0 (flat)
+     - +0.1 at FF (sign-off, top)
+     - 0
+     - 0
+     - 48,704
+     - 6,483.7

@@ -1,18 +1,32 @@
 name,figure,value
 rfp,bench_rows_per_kcycle,966.9
-rfp,cell_area_um2,6503.79
+rfp,cell_area_um2,6483.68
 rfp,core_area_um2,84431.3
 rfp,die_area_um2,84431.3
 rfp,excepted_endpoints,1330
 rfp,exceptions,15
-rfp,hold_slack_ns,-0.012731
+rfp,hold_slack_ns,9e-05
 rfp,max_delays_ns,0.888
 rfp,period_ns,0.888
-rfp,power_mw,263.382
-rfp,setup_slack_ns,0
+rfp,power_mw,263.486
+rfp,setup_slack_ns,-0.001435
 rfp,synth_cells,40296
 rfp,timed_endpoints,42380
-rfp,wire_length_um,610624
+rfp,wire_length_um,608482
+rfp_eco,bench_rows_per_kcycle,966.9
+rfp_eco,cell_area_um2,6483.68
+rfp_eco,core_area_um2,84431.3
+rfp_eco,die_area_um2,84431.3
+rfp_eco,excepted_endpoints,1330
+rfp_eco,exceptions,15
+rfp_eco,hold_slack_ns,-0.000365
+rfp_eco,max_delays_ns,0.888
+rfp_eco,period_ns,0.888
+rfp_eco,power_mw,263.538
+rfp_eco,setup_slack_ns,-0.0167
+rfp_eco,synth_cells,40296
+rfp_eco,timed_endpoints,42380
+rfp_eco,wire_length_um,607106
 rfp_slice,bench_rows_per_kcycle,966.9
 rfp_slice,cell_area_um2,3784.28
 rfp_slice,core_area_um2,16370.4
