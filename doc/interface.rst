@@ -217,15 +217,18 @@ Rows and results
 Every accepted row produces exactly one result, and results leave in the order
 in which the rows were accepted. The window holds 64 rows, and with the row port
 and the result output at most 68 accepted rows wait for their transfer at the
-result port. A row that meets no bank conflict, with ``res_ready`` high, gives
-``res_valid`` at most 16 cycles after the edge that took the row (10 cycles in
-the plan's pipeline). A bank conflict, a full bank queue or an install can
-delay a row without bound in principle, never reorder it.
+result port. A row meets a bank conflict when another probe or an install
+needs one of its banks while its probe waits there. Rows that use the same
+banks on consecutive cycles meet none. With ``res_ready`` high, a row gives
+``res_valid`` at most 16 cycles after the edge that took it (10 cycles in the
+plan's pipeline) when neither it nor any row still ahead of it in the unit met
+a bank conflict. A bank conflict, a full bank queue or an install can delay a
+row without bound in principle, never reorder it.
 
 With eight active filters, two on each key column with aligned ranges of equal
-size, uniform keys and ``res_ready`` held high, the unit releases at least 950
-rows in every 1,000 cycles at a queue depth of 8, and at least 900 at a depth
-of 4.
+size, at least 32 blocks each (``size_log2`` 5 or more), uniform keys and
+``res_ready`` held high, the unit releases at least 950 rows in every 1,000
+cycles at queue depths 8 to 10, and at least 900 at depths 4 to 7.
 
 ``res_ready`` may be low in any cycle. No result is lost or repeated, and a
 single low cycle costs at most one cycle of throughput.
@@ -238,7 +241,8 @@ installs to one block the later one stands. Every install is in its bank at
 most 64 cycles after its handshake, whatever the row traffic, because a bank
 that has both a probe and an install waiting serves them in turn. A row
 accepted 64 or more cycles after an install's handshake therefore sees the
-installed block.
+installed block. In acceptance order, rows never see an older block, or an
+older descriptor of a filter, after a newer one.
 
 A probe and an install of the same block meet in a free order while the
 install is in flight. An install is in flight from the edge that takes it until
@@ -302,7 +306,8 @@ counters count it then, if ``count_enable`` is 1. At most two released rows
 wait in the result output before their transfer at ``res_valid`` and
 ``res_ready``, so after the last result is taken the counters are exact. A
 write of ``count_clear`` in the cycle of a release clears the counters and
-does not count that row.
+does not count that row. A write of ``count_enable`` applies from the release
+after the cycle of the write.
 
 A counter read returns the value of one cycle between the start of the access
 and its end, all 32 bits from that cycle. A descriptor write changes a filter
@@ -317,7 +322,8 @@ APB access
 
 The port is an APB slave with wait states (``apb_pready``) and errors
 (``apb_pslverr``). Each access crosses to the core clock and back, so it takes
-several ``apb_pclk`` cycles. ``apb_prdata`` and ``apb_pslverr`` are valid in
+several ``apb_pclk`` cycles. With ``clk`` at its rated frequency an access has
+at most six wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in
 the cycle where ``apb_pready`` is high and are 0 in every other cycle, except
 the ``apb_pclk`` cycle in which ``apb_presetn`` falls. There ``apb_pready``
 falls at once with the reset, while the other two keep their values until the
@@ -328,13 +334,17 @@ sees the core in reset (reads return 0). That window starts at most three
 ``apb_pclk`` edges after ``rst_n`` falls and ends within five ``apb_pclk``
 periods after ``rst_n`` rises. An access that starts in that window or meets
 its start may also end normally. In both cases ``apb_pslverr`` tells which
-happened: with 0 the access took effect exactly once, with 1 it had none.
+happened: with 0 the access took effect exactly once, with 1 it had none. An
+access in flight when ``rst_n`` falls ends, with or without an error, by the
+fourth ``apb_pclk`` edge after the fall.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously inside the
-unit. Both clocks must run while either reset is low.
+unit. Both clocks must run while either reset is low. ``apb_pclk`` may stop
+between accesses, and ``clk`` while no row, result, install or access is in
+flight.
 
 .. list-table::
    :header-rows: 1
