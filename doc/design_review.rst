@@ -147,11 +147,15 @@ listed in the testbench's test plan.
        C's handshake reads its bank before C is written, misses and drops a
        matching row. Nothing tells the user when an install is in the bank.
      - The order of a probe and an install of one block is free while the
-       install is in flight. ``STATUS.ins_busy`` is set from acceptance until
-       the last write is in its bank, and the build side waits for a read
-       that returns 0 before it sends dependent rows.
-     - Back-to-back installs, then ``STATUS`` polled until ``ins_busy`` reads
-       0, then probes of every installed block, which must hit.
+       install is in flight. ``STATUS.ins_busy`` reads 1 if an install was
+       in flight at any time since the previous ``STATUS`` read sampled it,
+       and the build side waits for a read that started after its last
+       install and returns 0 before it sends dependent rows.
+     - ``install``: back-to-back installs, then ``STATUS`` polled until
+       ``ins_busy`` reads 0, then probes of every installed block, which must
+       hit. ``install_status``: one to three installs to one slice, the last
+       on the edge before a ``STATUS`` read starts, with rows probing its
+       block in every cycle.
    * - R2-2
      - serious
      - The core synchronizer releases, ``row_ready`` rises at the next edge

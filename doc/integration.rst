@@ -273,7 +273,10 @@ full (sections Installs, Registers, APB access and Resets):
 * An install takes effect some cycles after its handshake. Before it sends rows
   that depend on a set of installs, the build side reads ``STATUS`` until
   ``ins_busy`` is 0, in a read that starts after the last of those installs
-  was taken. Without that wait a matching row can be reported as a miss.
+  was taken. The first such read normally returns 1, because only a
+  ``STATUS`` read that samples the bit after the installs have landed clears
+  it, so the loop normally reads twice. Without that wait a matching row can
+  be reported as a miss.
 * A change of descriptors is made while ``STATUS.idle`` is 1 when every row
   must see one set.
 * Both clocks must run while either reset is low. While the APB side sees the

@@ -246,13 +246,16 @@ older descriptor of a filter, after a newer one.
 
 A probe and an install of the same block meet in a free order while the
 install is in flight. An install is in flight from the edge that takes it until
-its write is in the bank, and ``STATUS.ins_busy`` reads 1 throughout, for a
-register read that the core samples in that time. To make later rows see a
-set of installs, the build side waits until a ``STATUS`` read that started
-after the last of those installs was taken returns ``ins_busy = 0``. Every row
-accepted after that read started sees the installed blocks. Without that
-wait, a row accepted shortly after an install can report a miss on an
-installed key, which a Bloom filter must never do.
+its write is in the bank. ``STATUS.ins_busy`` keeps a record of this from one
+``STATUS`` read to the next (Registers), so a read returns 0 only when every
+install taken before the previous ``STATUS`` read ended was in its bank by
+then. After a set of installs, the first read normally returns 1 and the
+second 0. To make later rows see a set of installs, the build side waits
+until a ``STATUS`` read that started after the last of those installs was
+taken returns ``ins_busy = 0``. Every row accepted after that read started
+sees the installed blocks. Without that wait, a row accepted shortly after an
+install can report a miss on an installed key, which a Bloom filter must
+never do.
 
 Registers
 ---------
@@ -277,8 +280,10 @@ cases without an error. Reserved bits read 0.
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ``ins_busy``: an accepted install is not yet in its bank. [1]
-       ``idle``: no accepted row is waiting for its result to leave the window
+     - [0] ``ins_busy``: an install was in flight at some time since the
+       core sampled this bit for the previous ``STATUS`` read, or since the
+       core reset for the first read after it. [1] ``idle``: no accepted
+       row is waiting for its result to leave the window
    * - 0x008
      - ``ROWS``
      - RO

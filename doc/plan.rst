@@ -247,10 +247,16 @@ Installs
 The install port has a port register and a two-entry skid with a registered
 ready. The head install waits until its slice has no install in flight, is sent
 on that slice's write lane, and marks the slice busy until ``wr_done``. The
-installs therefore reach the banks in acceptance order. ``STATUS.ins_busy`` is
-set while any install is in the port register, the skid or a slice, which
-gives the build side the completion point that the interface document
-requires.
+installs therefore reach the banks in acceptance order. The install unit is
+busy while any install is in the port register, the skid or a slice.
+``rfp_regs`` keeps a flag that every busy cycle sets and every read of
+``STATUS`` clears when the core samples it, and ``STATUS.ins_busy`` reads
+busy or the flag. A write to ``STATUS`` leaves the flag alone. The core
+samples a read 30 to 40 cycles after the ``apb_pclk`` edge that starts its
+setup phase, and rows taken in that time may
+probe a bank ahead of an install that lands before the sample. With the flag
+such a read returns 1, and a read returns 0 only when no install was in
+flight since the previous ``STATUS`` sample.
 
 Clocks, resets and modes
 ------------------------

@@ -335,9 +335,10 @@ class CycleModel:
         self.slice_busy = [False] * SLICES
         self.lane_results = collections.defaultdict(list)
 
-        # install port
+        # install port, and whether an install was in flight since the last STATUS sample
         self.install_port = None
         self.install_skid = collections.deque()
+        self.ins_seen = False
 
         # window and result output
         self.window = collections.deque()
@@ -360,6 +361,12 @@ class CycleModel:
     def ins_busy(self):
         return self.install_port is not None or bool(self.install_skid) or any(self.slice_busy)
 
+    def read_status_ins_busy(self):
+        """STATUS.ins_busy for a read that the core samples in this cycle."""
+        value = self.ins_seen or self.ins_busy()
+        self.ins_seen = False
+        return value
+
     def idle(self):
         return not self.window and not any(self.stages)
 
@@ -369,6 +376,7 @@ class CycleModel:
         Returns (row_taken, install_taken, transferred Released or None).
         """
         cycle = self.cycle
+        self.ins_seen = self.ins_seen or self.ins_busy()
 
         # registered readies
         ready = [len(stage) <= 1 for stage in self.stages]
@@ -540,7 +548,8 @@ class CycleModel:
 
 
 def run_cycle_model(model, rows, installs=(), res_ready=None, row_valid=None, limit=200000):
-    """Offer the installs, wait for ins_busy to fall as the build side must, then offer the rows.
+    """Offer the installs, read STATUS in every cycle after the last one until ins_busy reads 0,
+    then offer the rows.
 
     res_ready and row_valid are functions of the cycle number. A row once
     offered stays offered until it is taken. Returns the transferred results
@@ -553,12 +562,15 @@ def run_cycle_model(model, rows, installs=(), res_ready=None, row_valid=None, li
     next_row = 0
     holding = False
     results = []
-    while len(results) < len(rows) or installs or model.ins_busy():
+    settled = False
+    while len(results) < len(rows) or installs or not settled:
         if model.cycle > limit:
             raise RuntimeError(f"cycle model did not finish within {limit} cycles")
         install = installs[0] if installs else None
+        if not installs and not settled:
+            settled = not model.read_status_ins_busy()
         row = None
-        if not installs and not model.ins_busy() and next_row < len(rows):
+        if settled and next_row < len(rows):
             if holding or row_valid(model.cycle):
                 row = rows[next_row]
                 holding = True

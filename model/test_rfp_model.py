@@ -257,6 +257,23 @@ def test_installs_share_busy_banks():
     assert cycle_model.idle()
 
 
+def test_status_reports_an_install_until_a_read_after_it_lands():
+    cycle_model = _one_bank_model(4)
+    assert not cycle_model.read_status_ins_busy()
+    install = (0x100, 1)
+    while not cycle_model.step(None, install, True)[1]:
+        pass
+    while cycle_model.ins_busy():
+        cycle_model.step(None, None, True)
+    for _ in range(10):
+        cycle_model.step(None, None, True)
+    # the install was in flight after the previous read, so this read still reports it
+    assert cycle_model.read_status_ins_busy()
+    cycle_model.step(None, None, True)
+    assert not cycle_model.read_status_ins_busy()
+    assert cycle_model.memory.blocks[0x100] == 1
+
+
 def test_longer_credit_loop_costs_throughput():
     short, _ = model.measure_throughput(4, loop=4, cycles=2000, warmup=500, seed=1)
     long, _ = model.measure_throughput(4, loop=6, cycles=2000, warmup=500, seed=1)

@@ -103,6 +103,27 @@ module rfp_regs
       read_pending <= reg_strobe;
   end
 
+  // STATUS.ins_busy
+  // A read returns 0 only when no install was in flight at any time since the previous
+  // STATUS read was sampled, because rows taken while this read crosses may have probed
+  // a bank ahead of an install that lands before the sample. Writes leave the flag alone.
+  logic status_read;
+  logic ins_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status_read <= 1'b0;
+    else
+      status_read <= reg_strobe && !reg_write && reg_addr[11:2] == WORD_STATUS;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ins_seen <= 1'b0;
+    else
+      ins_seen <= ins_busy | (ins_seen & ~status_read);
+  end
+
   // read multiplexer
   logic [31:0] word_table [32];
   logic [31:0] read_value;
@@ -112,7 +133,7 @@ module rfp_regs
       word_table[w] = '0;
     end
     word_table[WORD_CTRL[4:0]] = {31'b0, count_enable};
-    word_table[WORD_STATUS[4:0]] = {30'b0, idle, ins_busy};
+    word_table[WORD_STATUS[4:0]] = {30'b0, idle, ins_busy | ins_seen};
     word_table[WORD_ROWS[4:0]] = count_rows;
     word_table[WORD_CONFIG[4:0]] = 32'(QUEUE_DEPTH);
     for (int f = 0; f < FILTERS; f++) begin

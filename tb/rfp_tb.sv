@@ -183,7 +183,9 @@ module rfp_tb;
   int filter_checks = 0;
   int filter_unchecked = 0;
   int bound_checks = 0;
+  int read_checks = 0;
   bit outcome_by_bound = 1'b0;
+  bit outcome_by_read = 1'b0;
   int cover_pass_inactive_miss = 0;
   int cover_fail_active_hit = 0;
   int cover_empty_mask = 0;
@@ -228,6 +230,20 @@ module rfp_tb;
   int settled = 0;
   longint last_ins_cycle = -1000;
   int reinstall_q[$];
+
+  // STATUS reads in progress and past
+  typedef struct packed {
+    row_t row;
+    logic [127:0] sideband;
+    logic pass;
+    logic [7:0] hit;
+  } result_t;
+
+  result_t deferred_q[$];
+  bit status_open = 1'b0;
+  longint status_start_cycle = 0;
+  bit status_known = 1'b0;
+  longint status_end_cycle = 0;
 
   // scene: what the test wants in the filter memory and descriptors
   logic [63:0] scene_block [BLOCKS];
@@ -303,7 +319,8 @@ module rfp_tb;
 
   // Outcomes that the filter memory allows for one probe: bit 1 hit, bit 0 miss. An install
   // is certain for the row once a STATUS read has covered it or once the row was accepted
-  // INSTALL_BOUND cycles or more after its handshake. The second case sets outcome_by_bound.
+  // INSTALL_BOUND cycles or more after its handshake. The second case sets outcome_by_bound,
+  // and the first one alone sets outcome_by_read.
   function automatic bit [1:0] probe_outcomes(logic [12:0] block, logic [HASH_BITS-1:0] h, int row_settled,
                                               longint row_cycle);
     bit [1:0] outcomes;
@@ -313,7 +330,10 @@ module rfp_tb;
       entry = history[block][k];
       outcomes[bit_test(log_value[entry], h) ? 1 : 0] = 1'b1;
       if (log_maybe[entry]) continue;
-      if (entry < row_settled) return outcomes;
+      if (entry < row_settled) begin
+        if (row_cycle - log_cycle[entry] < INSTALL_BOUND) outcome_by_read = 1'b1;
+        return outcomes;
+      end
       if (row_cycle - log_cycle[entry] >= INSTALL_BOUND) begin
         outcome_by_bound = 1'b1;
         return outcomes;
@@ -327,6 +347,7 @@ module rfp_tb;
     desc_t d;
     logic [HASH_BITS-1:0] h;
     outcome_by_bound = 1'b0;
+    outcome_by_read = 1'b0;
     if (r.desc_any[f]) return 2'b11;
     outcomes = 2'b00;
     for (int i = 0; i < int'(r.desc_count[f]); i++) begin
@@ -346,21 +367,21 @@ module rfp_tb;
     return {1'b1, log_value[entry]};
   endfunction
 
-  function automatic void check_result(row_t r);
+  function automatic void check_result(row_t r, logic [127:0] sideband, logic pass, logic [7:0] hit);
     logic [7:0] mask;
     bit [1:0] outcomes;
     logic [7:0] would_miss;
     mask = r.data[391:384];
     would_miss = '0;
-    if (res_sideband !== r.data[383:256])
-      fail($sformatf("sideband %h, expected %h (row id %0d)", res_sideband, r.data[383:256], r.data[287:256]));
-    if (res_pass !== (res_hit == mask))
-      fail($sformatf("res_pass %b with res_hit %h and mask %h", res_pass, res_hit, mask));
+    if (sideband !== r.data[383:256])
+      fail($sformatf("sideband %h, expected %h (row id %0d)", sideband, r.data[383:256], r.data[287:256]));
+    if (pass !== (hit == mask))
+      fail($sformatf("res_pass %b with res_hit %h and mask %h", pass, hit, mask));
     for (int f = 0; f < FILTERS; f++) begin
       outcomes = filter_outcomes(r, f);
       if (outcomes == 2'b01) would_miss[f] = 1'b1;
       if (!mask[f]) begin
-        if (res_hit[f] !== 1'b0) fail($sformatf("res_hit[%0d] set for an inactive filter (mask %h)", f, mask));
+        if (hit[f] !== 1'b0) fail($sformatf("res_hit[%0d] set for an inactive filter (mask %h)", f, mask));
         continue;
       end
       if (outcomes == 2'b11) begin
@@ -369,13 +390,14 @@ module rfp_tb;
       end
       filter_checks++;
       if (outcome_by_bound) bound_checks++;
-      if (res_hit[f] !== outcomes[1])
-        fail($sformatf("res_hit[%0d] = %b, expected %b (row id %0d, mask %h)", f, res_hit[f], outcomes[1],
+      if (outcome_by_read) read_checks++;
+      if (hit[f] !== outcomes[1])
+        fail($sformatf("res_hit[%0d] = %b, expected %b (row id %0d, mask %h)", f, hit[f], outcomes[1],
                        r.data[287:256], mask));
     end
     if (mask == 0) cover_empty_mask++;
-    if (res_pass === 1'b1 && (~mask & would_miss) != 0) cover_pass_inactive_miss++;
-    if (res_pass === 1'b0 && (res_hit & mask) != 0) cover_fail_active_hit++;
+    if (pass === 1'b1 && (~mask & would_miss) != 0) cover_pass_inactive_miss++;
+    if (pass === 1'b0 && (hit & mask) != 0) cover_fail_active_hit++;
   endfunction
 
   // against the reference model's results, and the predictor against the model
@@ -407,7 +429,12 @@ module rfp_tb;
       return;
     end
     r = expect_q.pop_front();
-    check_result(r);
+
+    // A row taken after a STATUS read started waits for the read's value.
+    if (status_open && r.accept_cycle > status_start_cycle && !vector_mode)
+      deferred_q.push_back('{r, res_sideband, res_pass, res_hit});
+    else
+      check_result(r, res_sideband, res_pass, res_hit);
     if (vector_mode) check_vector(r);
     results_taken++;
     if (enable_set == 2'b11) counters_known = 1'b0;
@@ -417,6 +444,19 @@ module rfp_tb;
         xcount[1 + f] += longint'(r.data[384 + f]);
         xcount[9 + f] += longint'(res_hit[f] & r.data[384 + f]);
       end
+    end
+  endfunction
+
+  // Rows taken after a STATUS read started see the installs taken before it, given in
+  // covered, when that read returned ins_busy = 0.
+  function automatic void release_deferred(int covered, longint start_cycle);
+    result_t item;
+    foreach (expect_q[i])
+      if (expect_q[i].accept_cycle > start_cycle && expect_q[i].settled < covered) expect_q[i].settled = covered;
+    while (deferred_q.size() != 0) begin
+      item = deferred_q.pop_front();
+      if (item.row.settled < covered) item.row.settled = covered;
+      check_result(item.row, item.sideband, item.pass, item.hit);
     end
   endfunction
 
@@ -568,6 +608,8 @@ module rfp_tb;
       base_hi[i] = xcount[i];
     end
     counters_known = 1'b1;
+    status_known = 1'b1;
+    status_end_cycle = cycle;
     if (!checks_on) checks_on = 1'b1;
   end
 
@@ -669,6 +711,9 @@ module rfp_tb;
     realtime start_time;
     realtime end_time;
     realtime window_end;
+    longint start_cycle;
+    longint end_cycle;
+    bit status_read;
     int resets_at_start;
     bit touched;
     bit fell;
@@ -685,6 +730,7 @@ module rfp_tb;
 
     word = {addr[11:2], 2'b00};
     f = int'(word[4:2]);
+    status_read = !write && word == REG_STATUS;
     rdata = '0;
     error = 1'b0;
     ended = 1'b0;
@@ -701,6 +747,11 @@ module rfp_tb;
     apb_paddr = addr;
     apb_pwdata = wdata;
     start_time = $realtime;
+    start_cycle = cycle;
+    if (status_read) begin
+      status_open = 1'b1;
+      status_start_cycle = cycle;
+    end
     resets_at_start = core_resets;
     ins_at_start = ins_count;
     accepted_at_start = rows_accepted;
@@ -741,6 +792,7 @@ module rfp_tb;
       end
     end
     end_time = $realtime;
+    end_cycle = cycle;
 
     // release the bus
     if (ended) begin
@@ -757,6 +809,14 @@ module rfp_tb;
     fell = core_resets != resets_at_start;
     window_end = rst_low ? 1.0e12 : rst_rise_time + CORE_RESET_NS;
     touched = fell || start_time <= window_end && end_time >= rst_fall_time;
+
+    // rows taken during a STATUS read
+    if (status_read) begin
+      status_open = 1'b0;
+      release_deferred(ended && !error && !touched && rdata[0] === 1'b0 && start_time > rst_rise_time ?
+                       ins_at_start : 0, start_cycle);
+      if (!ended || error || touched) status_known = 1'b0;
+    end
 
     if (!ended) apb_aborted++;
     else if (error) apb_errors++;
@@ -820,7 +880,13 @@ module rfp_tb;
         if (!rdata[1] && outstanding_max == 0 && rows_accepted == accepted_at_start)
           fail("STATUS.idle reads 0 with no row in flight");
         if (rdata[0] && ins_count == 0) fail("STATUS.ins_busy reads 1 before any install");
+        if (!rdata[0] && status_known && last_ins_cycle > status_end_cycle && last_ins_cycle <= start_cycle &&
+            last_ins_cycle > rst_rise_cycle)
+          fail($sformatf("STATUS.ins_busy reads 0, yet an install was taken %0d cycles after the previous %s",
+                         last_ins_cycle - status_end_cycle, "STATUS read ended"));
         if (!rdata[0] && start_time > rst_rise_time && ins_at_start > settled) settled = ins_at_start;
+        status_known = 1'b1;
+        status_end_cycle = end_cycle;
       end
     end else if (word == REG_CONFIG) begin
       if (config_value == 0) begin
@@ -1124,7 +1190,8 @@ module rfp_tb;
   task automatic report_statistics();
     note($sformatf("rows accepted %0d, results %0d, filter results checked %0d, ambiguous %0d",
              rows_accepted, results_taken, filter_checks, filter_unchecked));
-    note($sformatf("filter results decided by the age of an install %0d", bound_checks));
+    note($sformatf("filter results decided by the age of an install %0d, by a STATUS read alone %0d", bound_checks,
+             read_checks));
     note($sformatf("rows without bank conflicts %0d, their largest latency %0d cycles, most rows held %0d",
              sparse_checked, latency_max, occupancy_max));
     note($sformatf("APB accesses: %0d normal, %0d with apb_pslverr, %0d ended by an APB reset",
@@ -1633,7 +1700,165 @@ module rfp_tb;
       wait_drained();
     end
     if (cover_new_block_seen < 90) fail("too few probes of freshly installed blocks");
+    status_races(6);
     check_counters_exact();
+  endtask
+
+  // installs that meet the start of a STATUS read
+  bit race_feed = 1'b0;
+  logic [7:0] race_mask = '0;
+  logic [3:0][63:0] race_keys = '0;
+  logic [31:0] race_status = '0;
+  bit race_read_done = 1'b0;
+  int race_aligned [3] = '{0, 0, 0};
+  bit [3:0] race_lead_missed [3] = '{4'b0, 4'b0, 4'b0};
+  int race_zero = 0;
+
+  initial begin
+    forever begin
+      wait (race_feed);
+      while (race_feed) push_row(make_row(race_mask, race_keys, next_sideband()));
+    end
+  end
+
+  function automatic int edges_before(realtime fall_time, realtime limit);
+    int count;
+    count = 0;
+    for (realtime rise = fall_time + period_ns / 2.0; rise < limit; rise += period_ns) count++;
+    return count;
+  endfunction
+
+  function automatic logic [63:0] with_outcome(logic [63:0] value, logic [HASH_BITS-1:0] h, bit hit);
+    if (hit) return value | (64'd1 << h[18:13]) | (64'd1 << h[24:19]) | (64'd1 << h[30:25]) | (64'd1 << h[36:31]);
+    return value & ~(64'd1 << h[18:13]);
+  endfunction
+
+  // One to three installs to one slice, the last of them to the target block, with the last
+  // handshake on the last clk edge before PSEL of a STATUS read rises. Rows probe the target
+  // every cycle. The predictor holds the rows taken after PSEL rose to the installs when the
+  // read returns 0.
+  task automatic status_race(int count, bit other_access);
+    int f;
+    int column;
+    int target;
+    int addr [3];
+    logic [63:0] value [3];
+    logic [64:0] known;
+    logic [63:0] key;
+    logic [HASH_BITS-1:0] h;
+    desc_t d;
+    bit old_hit;
+    realtime psel_time;
+    realtime fall_time;
+    int lead;
+    int offset;
+    int next;
+    logic [31:0] status;
+
+    // target block with known contents
+    wait_drained();
+    f = $urandom_range(7);
+    column = $urandom_range(3);
+    target = $urandom_range(BLOCKS - 1);
+    known = certain_value(target);
+    if (!known[64]) begin
+      install(target, random_block(2));
+      settle_installs();
+      known = certain_value(target);
+    end
+
+    // key and block values
+    d = make_desc(column, target, 2);
+    for (int i = 0; i < 1000; i++) begin
+      key = {$urandom, $urandom};
+      h = h3(key);
+      if (int'(block_of(d, h, f)) == target) break;
+    end
+    old_hit = bit_test(known[63:0], h);
+    for (int i = 0; i < count; i++) begin
+      addr[i] = target;
+      if (i < count - 1 && $urandom_range(1)) addr[i] = 32 * $urandom_range(255) + 4 * $urandom_range(7) + target % 4;
+      value[i] = with_outcome(random_block(1), h, i == count - 1 ? !old_hit : old_hit);
+    end
+    set_desc(f, d);
+    race_mask = 8'h01 << f;
+    for (int c = 0; c < 4; c++) race_keys[c] = c == column ? key : random_key();
+    race_feed = 1'b1;
+    wait_cycles(20);
+
+    // PSEL rises at the falling apb_pclk edge after next
+    @(negedge apb_pclk);
+    #1.0;
+    psel_time = $realtime - 1.0 + APB_PERIOD_NS;
+    race_read_done = 1'b0;
+    fork
+      begin
+        apb_read(REG_STATUS, race_status);
+        race_read_done = 1'b1;
+      end
+    join_none
+
+    // The earlier installs start lead edges ahead of the last, and a lead that once left the
+    // last install waiting for ins_ready past PSEL is not drawn again. The install driver clears
+    // ins_valid at the falling clk edge after a handshake, so the pins are driven 20 ps later.
+    do offset = $urandom_range(3);
+    while (race_lead_missed[count - 1][offset] && race_lead_missed[count - 1] != 4'hF);
+    lead = count - 1 + offset;
+    next = 0;
+    forever begin
+      @(negedge clk);
+      fall_time = $realtime;
+      #0.02;
+      if (ins_valid) continue;
+      if (next == count) break;
+      if (edges_before(fall_time, psel_time) <= (next < count - 1 ? lead + 1 : 1)) begin
+        ins_addr = 13'(addr[next]);
+        ins_block = value[next];
+        ins_valid = 1'b1;
+        scene_block[addr[next]] = value[next];
+        next++;
+      end
+    end
+    wait (race_read_done);
+    if (last_ins_cycle == status_start_cycle) race_aligned[count - 1]++;
+    else race_lead_missed[count - 1][offset] = 1'b1;
+    if (race_status[0] === 1'b0) race_zero++;
+
+    // when the read returned 1
+    settle_installs();
+    race_feed = 1'b0;
+    wait_drained();
+
+    // An install that has landed, then an access to another register or a write to STATUS,
+    // which is read-only, leave ins_busy set.
+    if (other_access) begin
+      install(target, value[count - 1]);
+      while (ins_src_q.size() != 0 || ins_valid) @(negedge clk);
+      wait_cycles(INSTALL_BOUND);
+      case ($urandom_range(2))
+        0: apb_check(REG_CONFIG);
+        1: set_desc(f, d);
+        default: apb_write(REG_STATUS, 32'h0);
+      endcase
+      apb_read(REG_STATUS, status);
+      settle_installs();
+    end
+  endtask
+
+  task automatic status_races(int rounds);
+    for (int round = 0; round < rounds; round++)
+      for (int count = 1; count <= 3; count++) status_race(count, (round + count) % 3 == 0);
+    note($sformatf("STATUS races: the last install met PSEL in %0d, %0d and %0d of %0d with 1, 2 and 3 installs",
+                   race_aligned[0], race_aligned[1], race_aligned[2], rounds));
+    note($sformatf("STATUS races: %0d first reads returned 0", race_zero));
+    for (int count = 1; count <= 3; count++)
+      if (2 * race_aligned[count - 1] < rounds)
+        fail($sformatf("the last of %0d installs met PSEL in only %0d of %0d races", count, race_aligned[count - 1],
+                       rounds));
+  endtask
+
+  task automatic test_install_status();
+    status_races(8);
   endtask
 
   // Size-2 descriptors take only the slice from the hash, so with these bases all eight
@@ -2273,6 +2498,7 @@ module rfp_tb;
       "backpressure": test_backpressure();
       "bank_conflict": test_bank_conflict();
       "install": test_install();
+      "install_status": test_install_status();
       "saturate": test_saturate();
       "apb": test_apb();
       "reset_traffic": test_reset_traffic();
