@@ -34,10 +34,6 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {[sta::find_clock $clock_name] eq "NULL"} { check_error "$sdc defines no clock $clock_name" }
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, so shift lifts the case on scan_en. The tree's slews stay as they are.
-if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
-
 # The tree's own skew and insertion are taken without the OCV derates, which
 # the timing checks apply on top of them.
 unset_timing_derate

@@ -6,8 +6,9 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
 
-# The chains shift in this mode, so the scan enable is held high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held in this mode, so its edges before and after a capture
+# cycle are timed to every SE pin and clock-gate test enable against the
+# tester's 4 ns, like the other ports.
 
 source constraints/rfp_environment.tcl
 
@@ -43,6 +44,9 @@ set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwda
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
+# scan_en enables chain 8 too, so it has the tester's 4 ns on apb_pclk as well.
+set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
@@ -61,3 +65,7 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks a
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # As above, core to APB side.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+# scan_en is timed on each clock to that clock's own registers, so its arrival on
+# the other clock is no crossing.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# The chains shift in this mode, so the scan enable is held high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held in this mode, so its edges before and after a capture
+# cycle are timed to every SE pin and clock-gate test enable against the
+# tester's 4 ns, like the other ports.
 
 source constraints/rfp_environment.tcl
 

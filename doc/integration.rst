@@ -135,7 +135,9 @@ must respect:
   hold, and the chip must do the same.
 * ``scan_en`` carries no arc, since the functional mode holds it by case
   analysis. Scan shift is timed with the netlist, the parasitics and the
-  ``shift`` constraints.
+  ``shift`` constraints, which leave ``scan_en`` free, so its paths to every
+  SE pin and clock-gate test enable are checked for setup and hold against the
+  4 ns input budget.
 * A load or slew between the table's points is interpolated. The read-back
   check gives the difference from the layout at the constraints' 5 fF load
   as well as on the grid.

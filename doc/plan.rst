@@ -278,10 +278,12 @@ Clocks, resets and modes
      - 10 ns
 
 The SDC uses 888 ps, the 1.125 GHz period rounded down to a whole picosecond.
-The modes are ``func``, ``shift`` (scan shift at 100 MHz, ``scan_en`` held at
-1 by case analysis) and ``func_eco``, the functional mode of the ECO database
-with the ECO's port budgets. Scan capture runs at the functional clock, so
-``func`` covers it.
+The modes are ``func``, ``shift`` (scan shift at 100 MHz) and ``func_eco``,
+the functional mode of the ECO database with the ECO's port budgets. Scan
+capture runs at the functional clock, so ``func`` covers the capture cycle's
+data paths. ``shift`` leaves ``scan_en`` free, so the enable's edges before
+and after the capture cycle are timed at every SE pin and clock-gate test
+enable, at both levels, against the 4 ns input budget.
 
 Core reset sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -622,15 +624,21 @@ delays are derated by 10% early and late and their checks by 10% in both
 directions, at every corner. The 218 ps clock-to-output of ``fakeram_256x64``
 then reads as 240 ps and its 50 ps setup and hold as 55 ps. Every port is
 driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF, the clock
-ports included. ``scan_en`` is held at 0 by case analysis in ``func`` and at 1
-in ``shift``. The top's SDCs set the standard cells' 320 ps slew limit on the
+ports included. ``scan_en`` is held at 0 by case analysis in ``func`` and is
+free in ``shift``, where it has the tester's 4 ns on ``clk`` and, since chain 8
+shifts on ``apb_pclk``, on that clock as well. Each clock's copy is timed to
+that clock's own registers and the other copy is cut. The layout stages that
+repair hold free ``scan_en`` in ``func`` too, so its paths get the same hold
+repair as the rest, and leave its setup to ``shift``. The top's SDCs set the standard cells' 320 ps slew limit on the
 design, since the slice's timing views carry none on its pins; without it the
 slices' input pins were never checked (177 over 320 ps on run 53's routed
 top). The views' setup and hold values at those pins are tables over the
 pin's input slew (0, 160 and 320 ps), which the abstract stage times on the
 extracted slice: the timing model's own single values, taken with no input
 slew, fell 13 to 32 ps short of the slice's timing of the same paths, and a
-slow pin costs its first gate more (the run records, eighth pass). The
+slow pin costs its first gate more (the run records, eighth pass). The views
+are written with ``scan_en`` free, so they carry its setup and hold for the
+top's ``shift`` mode. The top's functional modes hold the pin at 0. The
 model's output arcs are kept, one for the latest and the earliest arrival
 alike, so hold from the slices' outputs is judged by the flat timing.
 

@@ -15,6 +15,10 @@ if {$stage ne "place"} {
 }
 read_constraints $::env(SDC)
 
+# The top's shift mode times scan_en into the slice, so the views carry its
+# setup and hold. The top's functional modes hold the pin at 0.
+unset_case_analysis [get_ports scan_en]
+
 # parasitics as far as the stage has them
 switch $stage {
   place { estimate_parasitics -placement }

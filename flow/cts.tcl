@@ -722,6 +722,7 @@ if {[llength $slice_pins] > 0} {
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals $out/cts_clock.rpt

@@ -11,6 +11,7 @@ read_timing_views
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X

@@ -48,6 +48,7 @@ foreach net [$block getNets] {
 puts "names: $renamed nets renamed apart from instances"
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 
 # The kit's technology LEF carries no antenna rules, so this only confirms that.

@@ -8,6 +8,7 @@ read_timing_views
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 
 # Strips along the blocks' side edges

@@ -62,6 +62,26 @@ proc read_constraints {sdc} {
   }
 }
 
+# The functional constraints hold scan_en at 0, so the stages that repair hold
+# free it: its paths to the SE pins and clock-gate test enables, which the
+# shift constraints time, then get the same hold repair as the rest. At the
+# top it enables chain 8 too, so it also arrives on apb_pclk, and each
+# clock's arrival is timed only to that clock's own registers, as in shift.
+proc free_scan_enable {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+
+  # Its setup is timed in shift, where the tester's 4 ns leaves its buffer
+  # chain 6 ns of the 10 ns period, so the functional 100 ps does not apply.
+  set_false_path -setup -from $port
+  if {[sta::find_clock apb_pclk] eq "NULL"} return
+  set apb [at_mean_arrival apb_pclk]
+  set_input_delay {*}$apb -max 100 -add_delay $port
+  set_input_delay {*}$apb -min 0 -add_delay $port
+  set_false_path -from [get_clocks clk] -through $port -to [get_clocks apb_pclk]
+  set_false_path -from [get_clocks apb_pclk] -through $port -to [get_clocks clk]
+}
+
 # check_setup with all of its checks. Two findings are expected and taken by
 # name only: the asynchronous inputs of the settings, bounded by set_max_delay
 # and so without an input delay, and the scan outputs, which have no arc

@@ -84,6 +84,12 @@ from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "the reset synchronizers are off the chains and have no bypass, so shift keeps the functional reset structure"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester drives scan_en with the 4 ns budget on each shift clock, and each clock's copy is timed to that clock's own scan flip-flops and clock gates; the copy on the other clock is cut"
+
 # APB crossing, four-phase handshake
 [[crossing]]
 scheme = "synchroniser"
