@@ -65,7 +65,19 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks a
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # As above, core to APB side.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
-# scan_en is timed on each clock to that clock's own registers, so its arrival on
-# the other clock is no crossing.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
-set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is timed on each clock to that clock's own scan enables: the SE pins
+# of its registers and, for clk, the slices' scan_en pins. Nothing but scan_en
+# drives those pins, so the copy of scan_en on the other clock is all that these
+# two cuts take. A level with no such pins yet (the synthesized netlist has no
+# scan flip-flops) gets no cut.
+set apb_scan_enables [get_pins -quiet -of_objects [all_registers -clock apb_pclk -cells] -filter "lib_pin_name == SE"]
+set core_scan_enables [concat [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "lib_pin_name == SE"] \
+  [get_pins -quiet u_slice*/scan_en -filter "is_hierarchical == 0"]]
+if {[llength $apb_scan_enables]} {
+  # the clk copy of scan_en at apb_pclk's scan enables
+  set_false_path -from [get_clocks clk] -to $apb_scan_enables
+}
+if {[llength $core_scan_enables]} {
+  # the apb_pclk copy of scan_en at clk's scan enables
+  set_false_path -from [get_clocks apb_pclk] -to $core_scan_enables
+}
