@@ -122,6 +122,18 @@ if {[info exists span_driver_buffer]} {
   if {[info exists span_driver_reach]} {
     puts "span drivers: $::span_moves moved over their pins' column"
   }
+  # The incremental route does not restore a moved driver's nets from their
+  # old guides (GRT-0304), and on run 99 it gave 7 of 80 moved span nets
+  # guides with no M7 over the upper slice: routed round slice 1 on M2 to M6,
+  # 284 to 351 um each, one of them 12.8 kOhm and -375.7 ps at SS. So once
+  # drivers have moved, every net is routed globally again from the new
+  # placement (run 100: 7 minutes, no GRT-0304, -50.1 ps at SS on the lanes).
+  if {$::span_moves > 0} {
+    global_route -end_incremental -congestion_report_file $out/grt_congestion_moves.rpt
+    route_globally $out/grt_congestion_moved.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
   # A sized-up driver loads the cell ahead of it more than the repair saw:
   # on run 82's routed top an INVx3 drove a BUFx12f's 36.5 fF and 22 fF of
   # wire, and that lane into slice 3 missed setup by 9.5 ps after the ECO's
