@@ -66,13 +66,19 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # As above, core to APB side.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # scan_en is timed on each clock to that clock's own scan enables: the SE pins
-# of its registers and, for clk, the slices' scan_en pins. Nothing but scan_en
-# drives those pins, so the copy of scan_en on the other clock is all that these
-# two cuts take. A level with no such pins yet (the synthesized netlist has no
-# scan flip-flops) gets no cut.
+# of its registers and clock gates and, for clk, the slices' scan_en pins.
+# Nothing but scan_en drives those pins, so the copy of scan_en on the other
+# clock is all that these two cuts take. The synthesized netlist has no scan
+# flip-flop on apb_pclk, and gets no first cut.
 set apb_scan_enables [get_pins -quiet -of_objects [all_registers -clock apb_pclk -cells] -filter "lib_pin_name == SE"]
 set core_scan_enables [concat [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "lib_pin_name == SE"] \
   [get_pins -quiet u_slice*/scan_en -filter "is_hierarchical == 0"]]
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set gate_clocks [lmap clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] { get_full_name $clock }]
+  set test_enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  if {"clk" in $gate_clocks} { lappend core_scan_enables $test_enable }
+  if {"apb_pclk" in $gate_clocks} { lappend apb_scan_enables $test_enable }
+}
 if {[llength $apb_scan_enables]} {
   # the clk copy of scan_en at apb_pclk's scan enables
   set_false_path -from [get_clocks clk] -to $apb_scan_enables

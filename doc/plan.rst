@@ -627,7 +627,7 @@ driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF, the clock
 ports included. ``scan_en`` is held at 0 by case analysis in ``func`` and is
 free in ``shift``, where it has the tester's 4 ns on ``clk`` and, since chain 8
 shifts on ``apb_pclk``, on that clock as well. Each clock's copy is timed to
-that clock's own scan enables (the SE pins of its registers and, for ``clk``,
+that clock's own scan enables (the SE pins of its registers and clock gates and, for ``clk``,
 the slices' ``scan_en`` pins), and the other copy is cut at them. The layout stages that
 repair hold free ``scan_en`` in ``func`` too, so its paths get the same hold
 repair as the rest, and leave its setup to ``shift``. The top's SDCs set the standard cells' 320 ps slew limit on the

@@ -32,6 +32,7 @@ The records below explain the runs that changed the plan or the flow:
 * Thirteenth pass: the landed flow from a clean checkout, and the clock wires through the ECO (``thirteenth_pass.rst``)
 * Fourteenth pass: the window's clock gates balanced, and a clean run of the landed flow (``fourteenth_pass.rst``)
 * Fifteenth pass: the lane drivers over their columns, and the last picosecond (``fifteenth_pass.rst``)
+* Sixteenth pass: scan_en timed in shift, the STATUS read, and one layout for both (``sixteenth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -1107,3 +1108,43 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 0
      - 48,704
      - 6,483.7
+   * - 98
+     - rfp_slice
+     - ``make signoff`` at 8a1eedd, stopped after the slice's clock tree; ``scan_en`` timed on that database: hold -31.6 ps at FF on 10 of 1,893 endpoints; a scratch trial with the flow's free ``scan_en`` built the slice again: +27.8 ps at the tree, final timing group passed
+     - +12.3 (trial, sign-off)
+     - -
+     - +1.96 (trial, sign-off)
+     - 0
+     - -
+     - -
+     - -
+   * - 99
+     - both
+     - ``make signoff`` at 5dd2dfb (fresh clone, empty build folder): SIGNOFF PASS rfp_slice (28); at 9665101 on the same build SIGNOFF PASS rfp_slice (28) and rfp_slice_eco (29); the top's global route -375.7 ps (7 moved lanes without M7), detailed route 138 markers in 3 h 07 min, ECO before -378.9 ps; stopped in the ECO's reroute
+     - +12.3 (slice, sign-off); -378.9 (top, ECO before)
+     - -8,349.6 (top, grt)
+     - +1.96 (slice, sign-off); -34.2 (top, grt)
+     - 0
+     - 0 (slice); 138 (top route)
+     - 30,569; 49,181 at grt
+     - 3,774.8; 6,514.7 at grt
+   * - 100
+     - rfp
+     - run 99's tree database, trial: every net routed globally again once the span drivers have moved; no GRT-0304, no overflow
+     - -50.1 at grt
+     - -376.7
+     - 0.0 at grt
+     - 0
+     - -
+     - 49,180
+     - 6,524.9
+   * - 101
+     - both
+     - ``make all`` at 77ac1e0 on a copy of run 99's build folder: the slice's grt again (same database, nothing after it ran); the top's grt the same database as run 100's, early sign-off run PARTIAL (open on the scan_en crossing item alone); detailed route stopped in favour of run 100's
+     - -50.1 at grt
+     - -376.7
+     - 0.0 at grt
+     - 0
+     - -
+     - 49,180
+     - 6,524.9

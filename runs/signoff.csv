@@ -28,28 +28,28 @@ rfp_eco,synth_cells,40296
 rfp_eco,timed_endpoints,42380
 rfp_eco,wire_length_um,607106
 rfp_slice,bench_rows_per_kcycle,966.9
-rfp_slice,cell_area_um2,3784.28
+rfp_slice,cell_area_um2,3774.85
 rfp_slice,core_area_um2,16370.4
 rfp_slice,die_area_um2,16651.8
 rfp_slice,excepted_endpoints,0
-rfp_slice,exceptions,2
-rfp_slice,hold_slack_ns,0.001894
+rfp_slice,exceptions,1
+rfp_slice,hold_slack_ns,0.001958
 rfp_slice,period_ns,0.888
-rfp_slice,power_mw,55.6155
-rfp_slice,setup_slack_ns,0.003937
+rfp_slice,power_mw,55.5657
+rfp_slice,setup_slack_ns,0.012349
 rfp_slice,synth_cells,27958
-rfp_slice,timed_endpoints,13281
-rfp_slice,wire_length_um,255208
+rfp_slice,timed_endpoints,15174
+rfp_slice,wire_length_um,255129
 rfp_slice_eco,bench_rows_per_kcycle,966.9
-rfp_slice_eco,cell_area_um2,3784.28
+rfp_slice_eco,cell_area_um2,3774.85
 rfp_slice_eco,core_area_um2,16370.4
 rfp_slice_eco,die_area_um2,16651.8
 rfp_slice_eco,excepted_endpoints,0
-rfp_slice_eco,exceptions,2
-rfp_slice_eco,hold_slack_ns,0.001894
+rfp_slice_eco,exceptions,1
+rfp_slice_eco,hold_slack_ns,0.001958
 rfp_slice_eco,period_ns,0.888
-rfp_slice_eco,power_mw,55.6155
-rfp_slice_eco,setup_slack_ns,0.003937
+rfp_slice_eco,power_mw,55.5657
+rfp_slice_eco,setup_slack_ns,0.012349
 rfp_slice_eco,synth_cells,27958
-rfp_slice_eco,timed_endpoints,13281
-rfp_slice_eco,wire_length_um,255208
+rfp_slice_eco,timed_endpoints,15174
+rfp_slice_eco,wire_length_um,255129

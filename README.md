@@ -11,106 +11,122 @@ SRAMs in all. The chip holds four units, one per HBM3E stack.
 
 ![rfp_slice after routing](runs/rfp_slice_final.png)
 
-*`rfp_slice` after detailed routing, its routed ECO and its Vt swaps (run 81
-of the run table, whose slice databases are those of runs 44 and 92 byte for byte):
-the eight banks in two rows of four, the registers of each bank's queue
-coloured in the channel beside its pins, other logic grey, the lane, grant
-and result logic in the north band. The routed top of run 92, after its
-ECO, slew fix and route fix, is in `runs/rfp_final.png`.*
+*`rfp_slice` after detailed routing, its routed ECO and its Vt swaps (run 99
+of the run table): the eight banks in two rows of four, the cells of each
+first-level module coloured, other logic grey, the lane, grant and result
+logic in the north band. `runs/rfp_final.png` is the routed top of run 92,
+the design before the two repairs below; no top with them has been routed
+to the end.*
 
-**Status: `rfp_slice` is signed off from a clean checkout; `rfp` is signed off (SIGNOFF PASS) on run 97's build, which reused run 92's build folder, and not yet from a clean checkout.**
-The last clean run (run 92: `make signoff` at f8e81ab in a fresh clone
-with an empty build folder, beside the locked limits) signs off
-`rfp_slice` (**SIGNOFF PASS**, 28 checks, the lock check among them; every
-slice script passes) and ends `rfp` **SIGNOFF OPEN** on slack alone: setup
--1.4 ps at SS on one endpoint, the request lane from
-`u_dispatch.req_bank[15]` to `u_slice3`. Its other 28 checks pass, hold
-among them (+0.09 ps at FF).
+**Status: `rfp_slice` is signed off from a clean checkout, in both revisions
+(SIGNOFF PASS). The top `rfp` of this commit is not signed off: its layout
+with this commit's RTL and constraints has reached global route, not yet the
+detailed route, the ECO or sign-off. The ECO revision of the top is not
+built on it.**
 
-* Run 92's project scripts: the unit's clock tree passes for the first
-  time on a top built from a clean checkout (skew 85.6 ps and insertion
-  464.3 ps at SS, against 118.3 ps of skew on run 84's tree), as do the
-  floorplan, SLVT share, utilization, scan flush and four-state reset
-  checks. Flat timing fails on the same lane: -1.3 ps at SS, 4 of 29,952
-  endpoints.
-* The request lanes: the global route now moves a lane driver that stands
-  more than 10 um across from its slice pins' column over that column (73
-  of 626 in run 92). Run 89's worst lane, -88.9 ps after its ECO with its
-  driver 116.5 um off, came out on M7 with 16 vias; the ECO's before-repair
-  setup went from -30.2 ps to -18.0 ps and its worst misses are no longer
-  lanes. What is left: a moved driver's own input net runs across the
-  north band, and the ECO's reroute took one of them (`req_bank[15]`)
-  through M2 to M5 with 166 vias.
-* The ECO's Vt swaps may now take a register that launches a missing path
-  (a clock sink, not part of the tree; clock buffers and gates are never
-  swapped). Run 97, `make signoff` at a00a089 on a copy of run 92's build
-  folder (so that only the stages whose inputs changed ran again: the
-  slice's ECO, final stage and views, each writing the same database, and
-  the top's ECO and later), swapped the lane's launching registers among
-  26 cells and met setup: every slack item of the top passes (setup 0 ps,
-  hold +0.09 ps at FF), flat timing passes (0.0 ps at SS, +0.1 ps hold at
-  FF), and every project script passes. Its sign-off verdict was FAIL on
-  one item alone: the pending row rfp:slack had nothing left under it. The
-  row is removed at this commit, and the sign-off command run again on run
-  97's build with it gives **SIGNOFF PASS rfp: 30 passed** (lock
-  included). Both levels of this commit's flow are thus signed off on
-  run 97's build, but not from a clean checkout.
-* Estimates against extraction: on the 1,412 slice request pins of run 93
-  the global route's slack less the extracted slack has a median of -0.2
-  ps, a 90th percentile of 35.0 ps and a largest gap of 130.8 ps, all on
-  lanes into the lower slices.
-* The ECO revision, on run 92's base (not signed off): the slice's revision
-  signs off (**SIGNOFF PASS**, its frozen check passing from the base's
-  DEF). The top's revision built (261 cells moved for the install pins, 2
-  Vt swaps) with setup -16.7 ps and hold -0.4 ps at FF in its own timing,
-  on the same lane; flat timing fails on it (-16.5 ps at SS, -0.4 ps hold at
-  FF), and the revision flow's swaps do not take registers. Run 97's
-  revision was stopped unfinished. Release 1.0 is
-  not made, and `make handoff` has not run on a signed-off base; the views
-  in `doc/integration.rst` are still run 79's.
-* The top's DRC ran on the 173 of the die's 864 windows that the sign-off
-  command draws; the rest of the die was not run. The sideband SRAMs
+Two repairs changed the design after the last signed-off top (run 97, of
+the design before them): `STATUS.ins_busy` now reads 1 when an install was
+in flight at any time since the previous `STATUS` read was sampled, so that
+a read returning 0 covers every row taken after it started (`rfp_regs`),
+and `scan_en` is no longer held at 1 in `shift`, so that its paths to every
+SE pin and clock-gate test enable are timed at SS and FF with the tester's
+4 ns, and repaired for hold by the layout stages. Run 97's sign-off of the
+top does not carry over to them.
+
+* Run 99: `make signoff` at 5dd2dfb in a fresh clone with an empty build
+  folder, beside the locked limits. `rfp_slice` signs off (**SIGNOFF PASS,
+  28 checks**, the lock check among them: setup +12.3 ps, hold +1.96 ps),
+  and every slice script passes. At 9665101, on the same build folder,
+  where no stage's inputs had changed, the sign-off command gives
+  **SIGNOFF PASS rfp_slice (28)** and **SIGNOFF PASS rfp_slice_eco (29)**
+  with the same figures, and the slice's ECO change count passes.
+* Run 99's top: its global route moved 80 request-lane drivers over their
+  pins' column, and the incremental route after the move left 7 of those
+  nets without M7 over the upper slice: routed round slice 1 on M2 to M6
+  (284 to 351 um, one of them 12.8 kOhm), -375.7 ps at SS at global route
+  and -378.9 ps on the extracted wires before the ECO. Its detailed route
+  took 3 h 07 min and left 138 markers. It was stopped in the ECO's
+  reroute once the flow changed (below); nothing of its top after the
+  clock tree is used.
+* The global route now routes every net again from the new placement once
+  drivers have moved (77ac1e0). On run 99's tree database (run 100, a
+  trial) that stage read -50.1 ps at SS on the lanes, no FF miss and no
+  GRT-0304, where run 99's read -375.7 ps. Run 101, `make all` at 77ac1e0
+  on a copy of run 99's build folder, ran the slice's global route again
+  (its script changed; same database byte for byte, so nothing after it
+  ran) and the top's, which wrote run 100's database byte for byte. Its
+  detailed route was stopped, since run 100's on the same database had
+  started earlier; that one had not ended when this commit was made.
+* `scan_en` in `shift`: the sign-off command reads the cut copy of
+  `scan_en` on the other clock as a crossing without a bound; the item is
+  open in a pending row whose reason starts with 'tool:'
+  (`rfp:constrained:crossings/shift`, and the same for the revision and the
+  early run). Its stand-in is the project's flat timing check in `shift`,
+  which has not yet run on a top with the repairs. On the slice, whose
+  sign-off times `scan_en` in `shift` with no such cut, it passes. On run
+  101's global-route database, `scan_en` in `shift` reads +1,793.1 ps of
+  setup at SS and +16.7 ps of hold at FF (+44.4 ps at SS), none of its
+  6,039 endpoints negative (global-route estimates).
+* Every ECO of the layout (the timing ECO, the slew fix, the route fix,
+  the Vt swaps and the revision's edit) is a stage of the flow that `make`
+  runs; no ECO or metal-change script or patch stands outside the build.
+* Not run on this commit's design: the top's sign-off, flat timing, the
+  unit's clock tree, scan flush and four-state reset checks, the ECO
+  revision of the top, `make handoff` and release 1.0. The views in
+  `doc/integration.rst` are still run 79's.
+* The top's DRC, when it last ran (run 92), covered the 173 of the die's
+  864 windows that the sign-off command draws. The sideband SRAMs
   (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
 
-The figures below come from commit f8e81ab's `make signoff` run (run 92).
-Every figure that rests on the SRAM views is an estimate, because those
-views are typical only.
+The slice's figures below come from run 99 (5dd2dfb and 9665101); the top's
+and the unit's are run 92's, of the design before the two repairs, and
+stand only as its last routed figures. Every figure that rests on the SRAM
+views is an estimate, because those views are typical only.
 
 ## Targets and measured results
 
 | target | limit | measured | where |
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
-| setup at SS, slice | 0 ps | +3.9 ps in sign-off's timing; -19.2 ps in the flow's, whose extraction reads the input paths about 23 ps slower | runs 44, 92 |
-| setup at SS, top | 0 ps | -1.4 ps in sign-off's timing (a miss: 1 endpoint, the lane `u_dispatch.req_bank[15]` to `u_slice3`), the flow's final timing the same after 15 Vt swaps; flat -1.3 ps at SS (a miss, 4 endpoints) | run 92 |
-| hold at FF and SS | 0 ps | slice +1.9 ps in sign-off's timing; top +0.09 ps at FF, +11.3 ps at TT, +16.6 ps at SS; flat +0.1 ps at FF | run 92 |
-| slice port skew | 44.4 ps | 25.9 ps at SS (sign-off clocks check) | run 92 |
-| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | input class +45.6 ps, output +170.0 ps at the routed top (the flow's final timing) | run 92 |
-| clock insertion | at most 595 ps | unit 464.3 ps at SS and 274.1 ps at FF, flat; slice alone 270.3 ps | run 92 |
-| clock skew | at most 100 ps | unit 85.6 ps at SS and 51.6 ps at FF, flat, with the window's gate balance and the clock wires kept through the ECO (run 84's tree without the balance: 118.3 ps, a miss); slice alone 50.3 ps | run 92 |
-| clock slew | 60 ps at register pins | slice 30.2 ps, top 35.5 ps, both at TT (sign-off clocks check) | run 92 |
-| signal slew | 320 ps at SS, TT and FF | slice met; top met (sign-off electrical check, 19 of 19 items) | run 92 |
-| SLVT share | at most 28% per level | slice 10.75%, top 1.63% | run 92 |
-| utilization | slice 53% | slice 53.46% on the scan netlist (57.43% final); top 85.93% with the slices as macros | run 92 |
+| setup at SS, slice | 0 ps | +12.3 ps in sign-off's timing (func; `shift` +4,651.8 ps with `scan_en` timed); -6.3 ps in the flow's final timing, whose extraction reads the input paths slower | run 99 |
+| setup at SS, top | 0 ps | not measured on this design: its layout has reached global route (run 101). Before the repairs: -1.4 ps in run 92's sign-off, 0.0 ps in run 97's | runs 92, 97, 101 |
+| hold at FF and SS | 0 ps | slice +1.96 ps at FF in sign-off's timing, in func and in `shift` with `scan_en` timed; top not measured on this design (run 97, before the repairs: +0.09 ps at FF, flat +0.1 ps) | runs 97, 99 |
+| slice port skew | 44.4 ps | 26.9 ps at SS (sign-off clocks check) | run 99 |
+| port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | slice inputs met within sign-off's timing; at the top not measured on this design (run 92: input class +45.6 ps, output +170.0 ps) | runs 92, 99 |
+| clock insertion | at most 595 ps | slice alone 263.9 ps at SS; unit not measured on this design (run 92: 464.3 ps at SS, flat) | runs 92, 99 |
+| clock skew | at most 100 ps | slice alone 47.1 ps at SS; unit not measured on this design (run 92: 85.6 ps at SS, flat) | runs 92, 99 |
+| clock slew | 60 ps at register pins | slice 29.5 ps at TT (sign-off clocks check); top not measured on this design (run 92: 35.5 ps) | runs 92, 99 |
+| signal slew | 320 ps at SS, TT and FF | slice met (sign-off electrical check); top not measured on this design | run 99 |
+| SLVT share | at most 28% per level | slice 9.04%; top 1.6% at global route (run 101) | runs 99, 101 |
+| utilization | slice 53% | slice 53.46% on the scan netlist (57.66% final); top 85.93% with the slices as macros (run 92's floorplan, unchanged) | runs 92, 99 |
 | slice outline | 1.4:1 at 53% | 152.28 x 109.35 um (1.39:1) | run 23 |
 | channels between slices | at most 10 um | 9.72 um and 9.99 um | run 36 |
-| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check), top within M7 | run 92 |
-| static IR drop | 1% slice, 2% top | slice 0.61% (4.3 mV); top 1.71% (12.0 mV); both estimates on the SRAMs' assumed power | run 92 |
-| DRC and LVS | no marker beyond a stock block's | slice both pass; top both pass: no router marker after the route fix, LVS without short or open, DRC on the deck's judged rules over the 173 of 864 windows that it ran | run 92 |
-| cells | about 27,000 a slice, 125,000 in all | slice 30,599, top 48,704, 171,100 in all | run 92 |
+| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check); top not routed on this design | run 99 |
+| static IR drop | 1% slice, 2% top | slice 0.60% (4.2 mV), an estimate on the SRAMs' assumed power; top not measured on this design (run 92: 1.71%) | runs 92, 99 |
+| DRC and LVS | no marker beyond a stock block's | slice both pass; top not run on this design | run 99 |
+| cells | about 27,000 a slice, 125,000 in all | slice 30,569; top 49,180 at global route (run 101), about 171,500 in all | runs 99, 101 |
 | throughput | 950 rows per 1,000 cycles (900 at depth 4) | 966.9 at the built depth 4, 999.8 at depth 8 (model 966.1 and 999.9) | bench, throughput script |
 | latency | at most 16 cycles | 10 cycles | bench |
 | bench, coverage, mutants | signoff bars | pass at both levels; coverage 100% of lines and branches, mutants 90% (control 85%) at both | `make ci` |
-| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; 263.5 mW for the unit (estimates) | run 92 |
-| scan | 8 core chains and 1 APB chain | flush passes on both levels' final netlists (9 chains, 5,037 cycles at the top) | scan flush check |
-| four-state reset | no control output unknown | 0 unknown samples | reset check |
+| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks (estimates); the unit not measured on this design | run 99 |
+| scan | 8 core chains and 1 APB chain | flush passes on the slice's final netlist (8 chains); the top's not run on this design | run 99 |
+| four-state reset | no control output unknown | not run on this design's top (0 unknown samples on run 92's) | reset check |
 
 ## Open work
 
-* The top's sign-off from a clean checkout: run 92 misses setup by 1.4 ps
-  on one lane. Run 97 closes it on run 92's build folder with this commit's
-  flow, but no `make signoff` of this commit has run in a fresh clone with
-  an empty build folder.
+* The top of this design, laid out and signed off at every level of both
+  revisions: run 101's detailed route, ECO, route fix, final stage and
+  sign-off, then the project's top scripts (flat timing in `func` and
+  `shift`, clock tree, scan flush, four-state reset) and the ECO revision
+  of the top, then `make handoff`. Run 99's detailed route of the top took
+  3 h 07 min (138 markers, crowded in the north band above slice 1, where
+  the moved lane drivers stand), and the ECO's whole reroute runs as long
+  again, so the top's layout takes more than six hours from its global
+  route.
+* `scan_en` in `shift`: the sign-off command's crossing item stays open
+  (a 'tool:' pending row) for the cut copy of `scan_en` on the other clock;
+  the flat timing check in `shift` stands in, and has not yet run on the
+  repaired top.
 * The request lanes into the lower slices: a moved lane driver's input net
   crosses the north band unbuffered, and the ECO's slew repair buffers it
   beside its source, leaving up to 100 um of cross wire that the whole
@@ -136,11 +152,11 @@ views are typical only.
   driver.
 * The clock slew gate of the tree stage reads register clock pins only, not
   every pin of the tree.
-* The ECO revision: its top has run only on run 92's base, which is not
-  signed off, and missed setup there on the base's lane (-16.7 ps) and
-  hold by 0.4 ps at FF; the revision flow's Vt swaps do not take
-  registers. Its edit stage's retry on DRT-1231 ran again there (two
-  pins). Release 1.0 and `make handoff` wait for a signed-off base.
+* The ECO revision: its top has not been built on this design. On run 92's
+  base it missed setup on the base's lane (-16.7 ps) and hold by 0.4 ps at
+  FF; its Vt swaps may now take registers too (bb7be78), not yet run on a
+  base. Its edit stage's retry on DRT-1231 ran there (two pins). Release 1.0
+  and `make handoff` wait for a signed-off base.
 * The top's DRC passes on the windows that the sign-off command drew (173
   of 864); the rest of the die was not run.
 * The router stops (DRT-1231) on a pin without an access point on a net it
