@@ -122,8 +122,9 @@ minutes more, and left no overflow:
 
 Its worst lane reads 99.0 ps of wire and 297.6 ps of slew at slice 3's
 pin, the kind of miss that the ECO mended on run 92 (-18.0 ps before it).
-The trial was judged at global route only; its detailed route was started
-and had not ended when this record was written.
+The trial was judged at global route. Its detailed route had left 135
+markers after 17 passes (about 2 h 30 min) when this record was written,
+where run 99's had left 223 after as many; it had not ended.
 
 The scan_en cuts in shift
 -------------------------
