@@ -33,6 +33,7 @@ The records below explain the runs that changed the plan or the flow:
 * Fourteenth pass: the window's clock gates balanced, and a clean run of the landed flow (``fourteenth_pass.rst``)
 * Fifteenth pass: the lane drivers over their columns, and the last picosecond (``fifteenth_pass.rst``)
 * Sixteenth pass: scan_en timed in shift, the STATUS read, and one layout for both (``sixteenth_pass.rst``)
+* Seventeenth pass: the repaired top routed, and where its router spends its time (``seventeenth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -1148,3 +1149,33 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - -
      - 49,180
      - 6,524.9
+   * - 102
+     - rfp
+     - ``make all`` at 7495710 on run 101's build folder: the top's detailed route (3 h 22 min, every pass's count as run 100's); ECO before -117.0 ps, 108 slew misses; flat timing before the ECO func -113.9 ps at SS, -3.3 ps hold at FF, ``scan_en`` in shift +1,868.7 / +35.6 ps; the ECO's whole reroute stopped after 14 of its 20 passes (142 markers), unmeasured
+     - -117.0 (ECO before)
+     - -5,537.3 (flat, before the ECO)
+     - -3.3 (ECO before)
+     - -
+     - 34 (route)
+     - 49,180 at grt
+     - 6,524.9 at grt
+   * - 103
+     - rfp
+     - trial on run 99's routed database: the ECO's round routing only its 672 touched nets; 1,058 markers after 13 passes where the whole reroute had 463; stopped, not in the flow
+     - -
+     - -
+     - -
+     - -
+     - 1,058 (pass 13)
+     - -
+     - -
+   * - 104
+     - rfp
+     - trial on run 102's routed database: the ECO's round routing only its 594 touched nets beside run 102's whole reroute: 205 markers after 13 passes against 190; stopped, not in the flow
+     - -
+     - -
+     - -
+     - -
+     - 205 (pass 13)
+     - -
+     - -

@@ -14,15 +14,16 @@ SRAMs in all. The chip holds four units, one per HBM3E stack.
 *`rfp_slice` after detailed routing, its routed ECO and its Vt swaps (run 99
 of the run table): the eight banks in two rows of four, the cells of each
 first-level module coloured, other logic grey, the lane, grant and result
-logic in the north band. `runs/rfp_final.png` is the routed top of run 92,
-the design before the two repairs below; no top with them has been routed
-to the end.*
+logic in the north band. `runs/rfp_route.png` is the top with the two
+repairs below after its detailed route (run 102), before its ECO;
+`runs/rfp_final.png` is the last finished top, run 92's, of the design
+before them.*
 
 **Status: `rfp_slice` is signed off from a clean checkout, in both revisions
 (SIGNOFF PASS). The top `rfp` of this commit is not signed off: its layout
-with this commit's RTL and constraints has reached global route, not yet the
-detailed route, the ECO or sign-off. The ECO revision of the top is not
-built on it.**
+with this commit's RTL and constraints has been routed (run 102), but its
+ECO, route fix, final stage and sign-off have not run to the end, and the
+ECO revision of the top is not built on it.**
 
 Two repairs changed the design after the last signed-off top (run 97, of
 the design before them): `STATUS.ins_busy` now reads 1 when an install was
@@ -56,31 +57,61 @@ top does not carry over to them.
   (its script changed; same database byte for byte, so nothing after it
   ran) and the top's, which wrote run 100's database byte for byte. Its
   detailed route was stopped, since run 100's on the same database had
-  started earlier; that one had not ended when this commit was made.
+  started earlier.
+* Run 102: `make all` at 7495710 on run 101's build folder. The top's
+  detailed route took 3 h 22 min and left 34 markers; the router's count
+  after every pass was run 100's. Before its ECO, on the extracted wires,
+  setup reads -117.0 ps at SS, hold -3.3 ps at FF and 108 pins miss the
+  slew limit; the project's flat timing check reads the same misses
+  (func: -113.9 ps at SS, 310 endpoints; -3.3 ps hold at FF, 5 endpoints).
+  The ECO's round repaired on estimates (68 slew buffers, 114 cells
+  resized, 69 hold buffers); its whole reroute was stopped after 14 of
+  its 20 passes (142 markers, 1 h 29 min) so that this commit could land,
+  and the round was never measured.
+* 31 of the route's 34 markers, and run 99's 138, stand in one patch of
+  the north band (x 215 to 240 um, y 240 to 265 um) that holds the retire
+  window's clock gates and their gated trees: 251 clock nets in 20 x 22 um,
+  against 20 to 197 in windows of that size elsewhere in the band. The
+  router's last passes run there on about one thread, which is why the
+  top's detailed route, and the ECO's whole reroute after it, take about
+  three hours each.
+* An ECO that routes again only the nets it touches, as the ECO revision
+  does, was tried on run 99's and run 102's routed databases (runs 103 and
+  104): on run 99's it stood at 1,058 markers after 13 passes, where the
+  whole reroute stood at 463, and on run 102's it kept pace with the
+  whole reroute (205 markers after 13 passes, against 190) but was no
+  faster, so the flow keeps the whole reroute.
 * `scan_en` in `shift`: the sign-off command reads the cut copy of
   `scan_en` on the other clock as a crossing without a bound; the item is
   open in a pending row whose reason starts with 'tool:'
   (`rfp:constrained:crossings/shift`, and the same for the revision and the
   early run). Its stand-in is the project's flat timing check in `shift`,
-  which has not yet run on a top with the repairs. On the slice, whose
-  sign-off times `scan_en` in `shift` with no such cut, it passes. On run
-  101's global-route database, `scan_en` in `shift` reads +1,793.1 ps of
-  setup at SS and +16.7 ps of hold at FF (+44.4 ps at SS), none of its
-  6,039 endpoints negative (global-route estimates).
+  which has run on the repaired top only before its ECO. On the slice,
+  whose sign-off times `scan_en` in `shift` with no such cut, it passes.
+  On run 102's routed top before its ECO, flat with the slices' final
+  netlist and parasitics, `scan_en` in `shift` reads +1,868.7 ps of setup
+  and +70.6 ps of hold at SS and +35.6 ps of hold at FF, none of its
+  13,607 endpoints negative; `shift` as a whole misses hold by 3.3 ps at
+  FF on 5 endpoints, the same scan shifts that `func` misses, which the
+  ECO's hold repair is there to mend (not yet measured after it).
 * Every ECO of the layout (the timing ECO, the slew fix, the route fix,
   the Vt swaps and the revision's edit) is a stage of the flow that `make`
   runs; no ECO or metal-change script or patch stands outside the build.
-* Not run on this commit's design: the top's sign-off, flat timing, the
-  unit's clock tree, scan flush and four-state reset checks, the ECO
-  revision of the top, `make handoff` and release 1.0. The views in
-  `doc/integration.rst` are still run 79's.
+* Not run on this commit's design: the top's sign-off, its flat timing
+  after the ECO, the unit's clock tree, scan flush and four-state reset
+  checks, the ECO revision of the top, `make handoff` and release 1.0. The
+  views in `doc/integration.rst` are still run 79's. The top's rows of
+  `runs/signoff.csv` are still run 97's, of the design before the repairs;
+  the top's next sign-off run replaces them.
 * The top's DRC, when it last ran (run 92), covered the 173 of the die's
   864 windows that the sign-off command draws. The sideband SRAMs
   (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
 
-The slice's figures below come from run 99 (5dd2dfb and 9665101); the top's
-and the unit's are run 92's, of the design before the two repairs, and
-stand only as its last routed figures. Every figure that rests on the SRAM
+The slice's figures below come from run 99 (5dd2dfb and 9665101). The top's
+come from run 101 (global route, 77ac1e0) and run 102 (detailed route,
+7495710) where the row names them; the other top and unit figures are run
+92's, of the design before the two repairs, and stand only as its last
+finished figures. Every figure that rests on the SRAM
 views is an estimate, because those views are typical only.
 
 ## Targets and measured results
@@ -89,8 +120,8 @@ views is an estimate, because those views are typical only.
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
 | setup at SS, slice | 0 ps | +12.3 ps in sign-off's timing (func; `shift` +4,651.8 ps with `scan_en` timed); -6.3 ps in the flow's final timing, whose extraction reads the input paths slower | run 99 |
-| setup at SS, top | 0 ps | not measured on this design: its layout has reached global route (run 101). Before the repairs: -1.4 ps in run 92's sign-off, 0.0 ps in run 97's | runs 92, 97, 101 |
-| hold at FF and SS | 0 ps | slice +1.96 ps at FF in sign-off's timing, in func and in `shift` with `scan_en` timed; top not measured on this design (run 97, before the repairs: +0.09 ps at FF, flat +0.1 ps) | runs 97, 99 |
+| setup at SS, top | 0 ps | not measured after the ECO on this design: -117.0 ps on the routed wires before it (run 102; flat timing -113.9 ps). Before the repairs: -1.4 ps in run 92's sign-off, 0.0 ps in run 97's | runs 92, 97, 102 |
+| hold at FF and SS | 0 ps | slice +1.96 ps at FF in sign-off's timing, in func and in `shift` with `scan_en` timed; top not measured after the ECO on this design (-3.3 ps at FF on the routed wires before it, run 102; run 97, before the repairs: +0.09 ps at FF, flat +0.1 ps) | runs 97, 99, 102 |
 | slice port skew | 44.4 ps | 26.9 ps at SS (sign-off clocks check) | run 99 |
 | port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | slice inputs met within sign-off's timing; at the top not measured on this design (run 92: input class +45.6 ps, output +170.0 ps) | runs 92, 99 |
 | clock insertion | at most 595 ps | slice alone 263.9 ps at SS; unit not measured on this design (run 92: 464.3 ps at SS, flat) | runs 92, 99 |
@@ -101,9 +132,9 @@ views is an estimate, because those views are typical only.
 | utilization | slice 53% | slice 53.46% on the scan netlist (57.66% final); top 85.93% with the slices as macros (run 92's floorplan, unchanged) | runs 92, 99 |
 | slice outline | 1.4:1 at 53% | 152.28 x 109.35 um (1.39:1) | run 23 |
 | channels between slices | at most 10 um | 9.72 um and 9.99 um | run 36 |
-| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check); top not routed on this design | run 99 |
+| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check); top routed on M2 to M7 by the flow's settings, not judged by sign-off on this design | runs 99, 102 |
 | static IR drop | 1% slice, 2% top | slice 0.60% (4.2 mV), an estimate on the SRAMs' assumed power; top not measured on this design (run 92: 1.71%) | runs 92, 99 |
-| DRC and LVS | no marker beyond a stock block's | slice both pass; top not run on this design | run 99 |
+| DRC and LVS | no marker beyond a stock block's | slice both pass; top not run on this design (its detailed route left 34 router markers before the ECO, run 102) | runs 99, 102 |
 | cells | about 27,000 a slice, 125,000 in all | slice 30,569; top 49,180 at global route (run 101), about 171,500 in all | runs 99, 101 |
 | throughput | 950 rows per 1,000 cycles (900 at depth 4) | 966.9 at the built depth 4, 999.8 at depth 8 (model 966.1 and 999.9) | bench, throughput script |
 | latency | at most 16 cycles | 10 cycles | bench |
@@ -115,18 +146,25 @@ views is an estimate, because those views are typical only.
 ## Open work
 
 * The top of this design, laid out and signed off at every level of both
-  revisions: run 101's detailed route, ECO, route fix, final stage and
+  revisions: run 102's ECO (its whole reroute), route fix, final stage and
   sign-off, then the project's top scripts (flat timing in `func` and
-  `shift`, clock tree, scan flush, four-state reset) and the ECO revision
-  of the top, then `make handoff`. Run 99's detailed route of the top took
-  3 h 07 min (138 markers, crowded in the north band above slice 1, where
-  the moved lane drivers stand), and the ECO's whole reroute runs as long
-  again, so the top's layout takes more than six hours from its global
-  route.
+  `shift` after the ECO, clock tree, scan flush, four-state reset) and the
+  ECO revision of the top, then `make handoff`. On a build folder that
+  holds run 102's routed top, `make` starts again at the ECO. The ECO's
+  whole reroute takes about as long as the detailed route (3 h 22 min on
+  run 102), so the ECO, the sign-off and the revision do not fit one
+  six-hour window after it.
+* The patch of the north band where the router's last passes run on about
+  one thread holds the retire window's gated trees: the unit's 72 clock
+  gates drive 1,688 registers through 500 buffers, 4 to 12 a gate, and
+  each retire entry's gate has 24 registers (run 102; 251 clock nets in
+  the 20 x 22 um patch). A tree with fewer nets under each gate there might
+  shorten the route; it has not been tried, and the window's gate balance
+  (run 87) rests on the present tree.
 * `scan_en` in `shift`: the sign-off command's crossing item stays open
   (a 'tool:' pending row) for the cut copy of `scan_en` on the other clock;
-  the flat timing check in `shift` stands in, and has not yet run on the
-  repaired top.
+  the flat timing check in `shift` stands in, and has run on the repaired
+  top only before its ECO (above).
 * The request lanes into the lower slices: a moved lane driver's input net
   crosses the north band unbuffered, and the ECO's slew repair buffers it
   beside its source, leaving up to 100 um of cross wire that the whole
