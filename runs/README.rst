@@ -34,6 +34,7 @@ The records below explain the runs that changed the plan or the flow:
 * Fifteenth pass: the lane drivers over their columns, and the last picosecond (``fifteenth_pass.rst``)
 * Sixteenth pass: scan_en timed in shift, the STATUS read, and one layout for both (``sixteenth_pass.rst``)
 * Seventeenth pass: the repaired top routed, and where its router spends its time (``seventeenth_pass.rst``)
+* Eighteenth pass: the whole flow again from an empty build folder, and where the window's gates go (``eighteenth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -1179,3 +1180,23 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 205 (pass 13)
      - -
      - -
+   * - 105
+     - both
+     - ``make all`` at c2915ae in a fresh clone with an empty build folder: the slice and the top's stages to global route as runs 99 and 101 (top tree 3,788 hold buffers, -5.1 ps; grt -50.1 ps, 80 drivers moved); the top's detailed route started (31,954 after pass 1, as run 102) and was still running when its record landed
+     - -50.1 at grt
+     - -
+     - 0.0 at grt
+     - 0
+     - -
+     - 49,180 at grt
+     - 6,524.9 at grt
+   * - 106
+     - rfp
+     - trial on run 105's placement: the top's tree with the clock gates held in place during the tree builder, which otherwise gathers 45 window gates into one patch; free registers 65 ps later, 4,460 hold buffers, 227 clock nets left in the patch (251); not routed, not in the flow
+     - -10.2 at cts
+     - -
+     - -1.1 at cts
+     - -
+     - -
+     - 49,252 at cts
+     - 6,390.1 at cts

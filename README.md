@@ -1,3 +1,13 @@
+* The patch of the north band where the router's last passes run on about
+  one thread holds the retire window's gated trees: the unit's 72 clock
+  gates drive 1,688 registers through 500 buffers, 4 to 12 a gate (run 102;
+  251 clock nets in the 20 x 22 um patch). The tree builder moves each gate
+  towards its registers, and the window entries' registers reach across the
+  band, so 45 of the 64 entry gates gather there (run 105). Held in place
+  (run 106, a trial at the tree stage), the gates left the patch but their
+  trees' first buffers stayed, 227 clock nets remained, and the tree came
+  out 65 ps later with 672 more hold buffers; it was not routed. No layout
+  with fewer clock nets there has been routed.
 # Fluorspar-RFP
 
 Fluorspar-RFP is a runtime join-filter probe unit for an analytics accelerator.
@@ -20,10 +30,14 @@ repairs below after its detailed route (run 102), before its ECO;
 before them.*
 
 **Status: `rfp_slice` is signed off from a clean checkout, in both revisions
-(SIGNOFF PASS). The top `rfp` of this commit is not signed off: its layout
-with this commit's RTL and constraints has been routed (run 102), but its
-ECO, route fix, final stage and sign-off have not run to the end, and the
-ECO revision of the top is not built on it.**
+(SIGNOFF PASS). The top `rfp` of this commit is not finished and not signed
+off: its layout with this commit's RTL and constraints has reached detailed
+routing (run 102: 34 router markers; on the routed wires before the ECO,
+setup -117.0 ps at SS, hold -3.3 ps at FF, 108 slew misses). Its ECO, route
+fix, final stage and sign-off have not run to the end, and the ECO revision
+of the top is not built on it. The last finished, signed-off top is run
+97's, SIGNOFF PASS `rfp` at commit 905e067, of the design before the two
+repairs below.**
 
 Two repairs changed the design after the last signed-off top (run 97, of
 the design before them): `STATUS.ins_busy` now reads 1 when an install was
@@ -85,7 +99,8 @@ top does not carry over to them.
   `scan_en` on the other clock as a crossing without a bound; the item is
   open in a pending row whose reason starts with 'tool:'
   (`rfp:constrained:crossings/shift`, and the same for the revision and the
-  early run). Its stand-in is the project's flat timing check in `shift`,
+  early run). Tried again with signoff 1.6d on run 105's synthesized
+  top, it fails the same way. Its stand-in is the project's flat timing check in `shift`,
   which has run on the repaired top only before its ECO. On the slice,
   whose sign-off times `scan_en` in `shift` with no such cut, it passes.
   On run 102's routed top before its ECO, flat with the slices' final
@@ -94,6 +109,10 @@ top does not carry over to them.
   13,607 endpoints negative; `shift` as a whole misses hold by 3.3 ps at
   FF on 5 endpoints, the same scan shifts that `func` misses, which the
   ECO's hold repair is there to mend (not yet measured after it).
+* Run 105: `make all` at c2915ae in a fresh clone with an empty build
+  folder rebuilt the slice and the top up to its global route with run 99's
+  and run 101's results (tree stage -5.1 ps, global route -50.1 ps at SS);
+  its detailed route had started, as run 102's, when this commit landed.
 * Every ECO of the layout (the timing ECO, the slew fix, the route fix,
   the Vt swaps and the revision's edit) is a stage of the flow that `make`
   runs; no ECO or metal-change script or patch stands outside the build.
