@@ -79,9 +79,17 @@ rfp-stitch: rfp_slice-stitch
 # clock tree, global route, detailed route, timing ECO, route fix, fill and the final database
 BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) $(SETTINGS) flow/settings/$*_route.tcl flow/checks.tcl flow/clock_report.tcl flow/report_timing.tcl
 
+# Steps of a level's own that run before its tree where its settings name them
+# in pre_tree_steps. The top's settings name none: flow/gate_clone.tcl, which
+# copies each window gate over its registers, was run 108's trial and put more
+# clock nets in the window than it took out of the patch (run table, run 108).
+# It stays an input of the top's tree stage, whose stamp holds it.
+PRE_TREE_rfp = flow/gate_clone.tcl
+PRE_TREE_rfp_slice =
+
 %-cts: %-place
 	$(STAMP) --stamp build/$*/cts.stamp --log build/$*/cts.log \
-	  --inputs build/$*/place.odb $(SDC_$*) $(BACK_COMMON) flow/cts.tcl \
+	  --inputs build/$*/place.odb $(SDC_$*) $(BACK_COMMON) flow/cts.tcl $(PRE_TREE_$*) \
 	  --outputs build/$*/cts.odb build/$*/cts_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=cts $(OPENROAD) flow/cts.tcl
 

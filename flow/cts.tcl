@@ -9,6 +9,36 @@ read_db $out/place.odb
 read_constraints $::env(SDC)
 set block [ord::get_db_block]
 
+# register groups by location: points are {pin x y}, split in halves along the
+# longer side until none spans more than the limit
+proc span_of {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc split_points {points limit} {
+  lassign [span_of $points] width height
+  if {$width + $height <= $limit || [llength $points] < 2} { return [list $points] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_points [lrange $sorted $half end] $limit]]
+}
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points { set x [expr {$x + [lindex $point 1]}]; set y [expr {$y + [lindex $point 2]}] }
+  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+}
+
+# A level's own steps on the placed design before the tree, named by its
+# settings; the Makefile lists them among the stage's inputs.
+if {[info exists pre_tree_steps]} {
+  foreach step $pre_tree_steps { source $step }
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the flops, so their clock pins wait off the net until the
 # register tree is built. The slices' clock pins wait too, for a branch of
@@ -162,21 +192,6 @@ if {[info exists leaf_reach]} {
 # whose net spans more are split into groups no wider than the span, each
 # with a buffer of its own, so that every register of the leaf is one
 # buffer later alike.
-proc span_of {points} {
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-proc split_points {points limit} {
-  lassign [span_of $points] width height
-  if {$width + $height <= $limit || [llength $points] < 2} { return [list $points] }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_points [lrange $sorted $half end] $limit]]
-}
 # A copy of a leaf buffer, fed from the same net, takes a group of its registers.
 proc leaf_copy {driver group name x y} {
   set block [ord::get_db_block]
@@ -210,13 +225,6 @@ proc leaf_points {net timing_pin} {
     lappend points [list [dict get $timing_pin $iterm] $x $y]
   }
   return $points
-}
-
-proc centre_of {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points { set x [expr {$x + [lindex $point 1]}]; set y [expr {$y + [lindex $point 2]}] }
-  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
 }
 
 proc net_driver {net} {
