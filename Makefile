@@ -82,7 +82,7 @@ BACK_COMMON = $(FLOW_COMMON) $(VIEWS_$*) $(SETTINGS) flow/settings/$*_route.tcl 
 # Steps of a level's own that run before its tree where its settings name them
 # in pre_tree_steps. The top's settings name none: flow/gate_clone.tcl, which
 # copies each window gate over its registers, was run 108's trial and put more
-# clock nets in the window than it took out of the patch (run table, run 108).
+# clock nets in the retire band than it took out of the patch.
 # It stays an input of the top's tree stage, whose stamp holds it.
 PRE_TREE_rfp = flow/gate_clone.tcl
 PRE_TREE_rfp_slice =

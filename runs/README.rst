@@ -35,6 +35,7 @@ The records below explain the runs that changed the plan or the flow:
 * Sixteenth pass: scan_en timed in shift, the STATUS read, and one layout for both (``sixteenth_pass.rst``)
 * Seventeenth pass: the repaired top routed, and where its router spends its time (``seventeenth_pass.rst``)
 * Eighteenth pass: the whole flow again from an empty build folder, and where the window's gates go (``eighteenth_pass.rst``)
+* Nineteenth pass: the flow on a faster machine, and the window's gates copied (``nineteenth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -1200,3 +1201,33 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - -
      - 49,252 at cts
      - 6,390.1 at cts
+   * - 107
+     - both
+     - ``make all`` in a fresh clone of aaa3239 with the tree stage's hook (4d72cf5) and an empty build folder, on a faster machine: the slice in 55 min to its views, SIGNOFF PASS rfp_slice (28) with run 99's figures, every slice script passes; the top to its placement (its tree stage was run 108)
+     - +12.3 (sign-off, slice)
+     - -
+     - +1.96 (sign-off, slice)
+     - 0
+     - 0 (slice)
+     - 30,569 (slice)
+     - 3,774.8 (slice)
+   * - 108
+     - rfp
+     - trial on run 107's placement: each window gate copied over groups of its registers no wider than 30 um (``flow/gate_clone.tcl``, 297 copies): 2,052 clock nets against 841, 300 to 343 in each 20 x 22 um window of the band from x 195 to 275 um, free registers 65.7 ps later, 174 gate delay buffers; second global route stopped at 34 extra passes with overflow left; not routed, not in the flow
+     - -13.8 at cts
+     - -
+     - 0.0 at cts
+     - left at pass 34
+     - -
+     - 50,159 at cts
+     - 6,667.1 at cts
+   * - 109
+     - both
+     - ``make all`` on a copy of run 107's build folder with the flow's tree: the top's tree and global route as runs 99 and 101 (-5.1 ps at cts, -50.1 ps at grt, 841 clock nets); its detailed route at 135 markers after 17 of 20 passes (2 h 16 min), each pass's count as runs 100 and 102, still running; SIGNOFF PASS rfp_slice (28) and rfp_slice_eco (29) on the same folder
+     - -50.1 at grt; +12.3 (sign-off, slice)
+     - -
+     - 0.0 at grt; +1.96 (sign-off, slice)
+     - 0
+     - 135 (top, pass 17)
+     - 49,180 at grt
+     - 6,524.9 at grt

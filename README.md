@@ -1,13 +1,3 @@
-* The patch of the north band where the router's last passes run on about
-  one thread holds the retire window's gated trees: the unit's 72 clock
-  gates drive 1,688 registers through 500 buffers, 4 to 12 a gate (run 102;
-  251 clock nets in the 20 x 22 um patch). The tree builder moves each gate
-  towards its registers, and the window entries' registers reach across the
-  band, so 45 of the 64 entry gates gather there (run 105). Held in place
-  (run 106, a trial at the tree stage), the gates left the patch but their
-  trees' first buffers stayed, 227 clock nets remained, and the tree came
-  out 65 ps later with 672 more hold buffers; it was not routed. No layout
-  with fewer clock nets there has been routed.
 # Fluorspar-RFP
 
 Fluorspar-RFP is a runtime join-filter probe unit for an analytics accelerator.
@@ -32,87 +22,53 @@ before them.*
 **Status: `rfp_slice` is signed off from a clean checkout, in both revisions
 (SIGNOFF PASS). The top `rfp` of this commit is not finished and not signed
 off: its layout with this commit's RTL and constraints has reached detailed
-routing (run 102: 34 router markers; on the routed wires before the ECO,
-setup -117.0 ps at SS, hold -3.3 ps at FF, 108 slew misses). Its ECO, route
-fix, final stage and sign-off have not run to the end, and the ECO revision
-of the top is not built on it. The last finished, signed-off top is run
-97's, SIGNOFF PASS `rfp` at commit 905e067, of the design before the two
-repairs below.**
+routing again (run 109: 135 router markers after 17 of the router's 20
+passes, each pass's count as runs 100 and 102; run 102's route ended with
+34 markers, and on its routed wires before the ECO setup read -117.0 ps
+at SS, hold -3.3 ps at FF, with 108 slew misses). Its ECO, route fix,
+final stage and sign-off have not run, and the ECO revision of the top is
+not built on it. The last finished, signed-off top is run 97's, SIGNOFF PASS
+`rfp` at commit 905e067, of the design before the two repairs below.**
 
-Two repairs changed the design after the last signed-off top (run 97, of
-the design before them): `STATUS.ins_busy` now reads 1 when an install was
-in flight at any time since the previous `STATUS` read was sampled, so that
-a read returning 0 covers every row taken after it started (`rfp_regs`),
-and `scan_en` is no longer held at 1 in `shift`, so that its paths to every
-SE pin and clock-gate test enable are timed at SS and FF with the tester's
-4 ns, and repaired for hold by the layout stages. Run 97's sign-off of the
-top does not carry over to them.
+Two repairs changed the design after run 97: `STATUS.ins_busy` reads 1 when
+an install was in flight at any time since the previous `STATUS` read was
+sampled, so that a read returning 0 covers every row taken after it started
+(`rfp_regs`), and `scan_en` is timed in `shift` to every SE pin and
+clock-gate test enable at SS and FF with the tester's 4 ns, and repaired for
+hold by the layout stages. Run 97's sign-off of the top does not carry over
+to them.
 
-* Run 99: `make signoff` at 5dd2dfb in a fresh clone with an empty build
-  folder, beside the locked limits. `rfp_slice` signs off (**SIGNOFF PASS,
-  28 checks**, the lock check among them: setup +12.3 ps, hold +1.96 ps),
-  and every slice script passes. At 9665101, on the same build folder,
-  where no stage's inputs had changed, the sign-off command gives
-  **SIGNOFF PASS rfp_slice (28)** and **SIGNOFF PASS rfp_slice_eco (29)**
-  with the same figures, and the slice's ECO change count passes.
-* Run 99's top: its global route moved 80 request-lane drivers over their
-  pins' column, and the incremental route after the move left 7 of those
-  nets without M7 over the upper slice: routed round slice 1 on M2 to M6
-  (284 to 351 um, one of them 12.8 kOhm), -375.7 ps at SS at global route
-  and -378.9 ps on the extracted wires before the ECO. Its detailed route
-  took 3 h 07 min and left 138 markers. It was stopped in the ECO's
-  reroute once the flow changed (below); nothing of its top after the
-  clock tree is used.
-* The global route now routes every net again from the new placement once
-  drivers have moved (77ac1e0). On run 99's tree database (run 100, a
-  trial) that stage read -50.1 ps at SS on the lanes, no FF miss and no
-  GRT-0304, where run 99's read -375.7 ps. Run 101, `make all` at 77ac1e0
-  on a copy of run 99's build folder, ran the slice's global route again
-  (its script changed; same database byte for byte, so nothing after it
-  ran) and the top's, which wrote run 100's database byte for byte. Its
-  detailed route was stopped, since run 100's on the same database had
-  started earlier.
-* Run 102: `make all` at 7495710 on run 101's build folder. The top's
-  detailed route took 3 h 22 min and left 34 markers; the router's count
-  after every pass was run 100's. Before its ECO, on the extracted wires,
-  setup reads -117.0 ps at SS, hold -3.3 ps at FF and 108 pins miss the
-  slew limit; the project's flat timing check reads the same misses
-  (func: -113.9 ps at SS, 310 endpoints; -3.3 ps hold at FF, 5 endpoints).
-  The ECO's round repaired on estimates (68 slew buffers, 114 cells
-  resized, 69 hold buffers); its whole reroute was stopped after 14 of
-  its 20 passes (142 markers, 1 h 29 min) so that this commit could land,
-  and the round was never measured.
-* 31 of the route's 34 markers, and run 99's 138, stand in one patch of
-  the north band (x 215 to 240 um, y 240 to 265 um) that holds the retire
-  window's clock gates and their gated trees: 251 clock nets in 20 x 22 um,
-  against 20 to 197 in windows of that size elsewhere in the band. The
-  router's last passes run there on about one thread, which is why the
-  top's detailed route, and the ECO's whole reroute after it, take about
-  three hours each.
-* An ECO that routes again only the nets it touches, as the ECO revision
-  does, was tried on run 99's and run 102's routed databases (runs 103 and
-  104): on run 99's it stood at 1,058 markers after 13 passes, where the
-  whole reroute stood at 463, and on run 102's it kept pace with the
-  whole reroute (205 markers after 13 passes, against 190) but was no
-  faster, so the flow keeps the whole reroute.
+* Run 107, `make all` from an empty build folder in a fresh clone with
+  4d72cf5's flow, rebuilt the slice in 55 min to its timing views. The sign-off
+  command gives **SIGNOFF PASS rfp_slice (28 checks)** on that build and
+  again on run 109's copy of it, and **SIGNOFF PASS rfp_slice_eco (29
+  checks)** on the copy, with run 99's figures (setup
+  +12.3 ps, hold +1.96 ps at FF, 30,569 cells), and every slice script
+  passes (floorplan, SLVT share, utilization, clock tree, scan flush, the
+  revision's change count).
+* Run 109, on a copy of run 107's build folder, built the top with the
+  flow's tree: tree stage -5.1 ps at SS with 3,788 hold buffers, global
+  route -50.1 ps at SS with 80 lane drivers moved and 49,180 cells, as runs
+  99 and 101. Its detailed route, started at 01:52, had made 17 of its 20
+  passes by 04:08 (135 markers, each pass's count as runs 100 and 102):
+  the first 12 passes took 63 min, the next five 70 min, the 17th alone
+  26 min. It was still running when this commit landed.
+* From an empty build folder on this machine the flow does not reach the
+  top's sign-off in one six-hour window: the slice takes about 1 h, the
+  top to its global route about 50 min, its detailed route over three
+  hours, and the ECO's whole reroute, on the old machine, 1 h 29 min for
+  its first 14 of 20 passes (run 102). It needs a build folder that
+  survives from one window to the next.
 * `scan_en` in `shift`: the sign-off command reads the cut copy of
   `scan_en` on the other clock as a crossing without a bound; the item is
   open in a pending row whose reason starts with 'tool:'
-  (`rfp:constrained:crossings/shift`, and the same for the revision and the
-  early run). Tried again with signoff 1.6d on run 105's synthesized
-  top, it fails the same way. Its stand-in is the project's flat timing check in `shift`,
-  which has run on the repaired top only before its ECO. On the slice,
+  (`rfp:constrained:crossings/shift`, and the same for the revision and
+  the early run). Its stand-in is the project's flat timing check in
+  `shift`. On run 102's routed top before its ECO, flat with the slices'
+  final netlist and parasitics, `scan_en` in `shift` reads +1,868.7 ps of
+  setup and +70.6 ps of hold at SS and +35.6 ps of hold at FF, none of its
+  13,607 endpoints negative; it has not run after the ECO. On the slice,
   whose sign-off times `scan_en` in `shift` with no such cut, it passes.
-  On run 102's routed top before its ECO, flat with the slices' final
-  netlist and parasitics, `scan_en` in `shift` reads +1,868.7 ps of setup
-  and +70.6 ps of hold at SS and +35.6 ps of hold at FF, none of its
-  13,607 endpoints negative; `shift` as a whole misses hold by 3.3 ps at
-  FF on 5 endpoints, the same scan shifts that `func` misses, which the
-  ECO's hold repair is there to mend (not yet measured after it).
-* Run 105: `make all` at c2915ae in a fresh clone with an empty build
-  folder rebuilt the slice and the top up to its global route with run 99's
-  and run 101's results (tree stage -5.1 ps, global route -50.1 ps at SS);
-  its detailed route had started, as run 102's, when this commit landed.
 * Every ECO of the layout (the timing ECO, the slew fix, the route fix,
   the Vt swaps and the revision's edit) is a stage of the flow that `make`
   runs; no ECO or metal-change script or patch stands outside the build.
@@ -126,12 +82,13 @@ top does not carry over to them.
   864 windows that the sign-off command draws. The sideband SRAMs
   (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
 
-The slice's figures below come from run 99 (5dd2dfb and 9665101). The top's
-come from run 101 (global route, 77ac1e0) and run 102 (detailed route,
-7495710) where the row names them; the other top and unit figures are run
-92's, of the design before the two repairs, and stand only as its last
-finished figures. Every figure that rests on the SRAM
-views is an estimate, because those views are typical only.
+The slice's figures below come from run 99 (5dd2dfb and 9665101), which
+run 107 gave again. The top's come from run 101 (global route) and run 102
+(detailed route) where the row names them, which run 109 gave again; the
+other top and unit figures are run 92's, of the design before the two
+repairs, and stand only as its last finished figures. Every figure that
+rests on the SRAM views is an estimate, because those views are typical
+only.
 
 ## Targets and measured results
 
@@ -165,21 +122,32 @@ views is an estimate, because those views are typical only.
 ## Open work
 
 * The top of this design, laid out and signed off at every level of both
-  revisions: run 102's ECO (its whole reroute), route fix, final stage and
-  sign-off, then the project's top scripts (flat timing in `func` and
-  `shift` after the ECO, clock tree, scan flush, four-state reset) and the
-  ECO revision of the top, then `make handoff`. On a build folder that
-  holds run 102's routed top, `make` starts again at the ECO. The ECO's
-  whole reroute takes about as long as the detailed route (3 h 22 min on
-  run 102), so the ECO, the sign-off and the revision do not fit one
-  six-hour window after it.
-* The patch of the north band where the router's last passes run on about
-  one thread holds the retire window's gated trees: the unit's 72 clock
-  gates drive 1,688 registers through 500 buffers, 4 to 12 a gate, and
-  each retire entry's gate has 24 registers (run 102; 251 clock nets in
-  the 20 x 22 um patch). A tree with fewer nets under each gate there might
-  shorten the route; it has not been tried, and the window's gate balance
-  (run 87) rests on the present tree.
+  revisions: the ECO (its whole reroute) on the routed top, route
+  fix, final stage and sign-off, then the project's top scripts (flat
+  timing in `func` and `shift` after the ECO, clock tree, scan flush,
+  four-state reset) and the ECO revision of the top, then `make handoff`.
+  On a build folder that holds the routed top, `make` starts again at the
+  ECO. From an empty build folder, `make signoff` started at once is the
+  shortest way through. The route's passes after its 12th take its
+  markers from 327 to 135 in 70 min (passes 13 to 17, run 109) and to 34
+  by the 20th (run 102), and the ECO then routes every net again, so a
+  smaller pass count for the first route might save that time, at the
+  cost of the ECO's repair reading a route with more markers; it has not
+  been tried.
+* The patch of the north band (x 215 to 240 um, y 240 to 265 um) where the
+  top's router spends its last passes holds 45 of the retire window's 64
+  entry gates and 251 clock nets in 20 x 22 um, against 20 to 197 in
+  windows of that size elsewhere in the band: the tree builder moves each
+  gate to the centre of its registers, and each entry's registers reach
+  across the band. Two remedies were tried at the tree stage and rejected.
+  Gates held in place (run 106): 227 clock nets stayed, the tree came out
+  65 ps later with 672 more hold buffers. Each gate copied over groups of
+  its registers no wider than 30 um (run 108, `flow/gate_clone.tcl`, which
+  no level's settings name): 297 copies, 2,052 clock nets against 841, 300
+  to 343 clock nets in every such window from x = 195 to 275 um, the free
+  registers' clock 65.7 ps later, and the second global route still short
+  of clearing its overflow after 34 extra passes, where the flow's tree needs
+  12. Neither was routed.
 * `scan_en` in `shift`: the sign-off command's crossing item stays open
   (a 'tool:' pending row) for the cut copy of `scan_en` on the other clock;
   the flat timing check in `shift` stands in, and has run on the repaired
