@@ -1203,7 +1203,7 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 6,390.1 at cts
    * - 107
      - both
-     - ``make all`` in a fresh clone of aaa3239 with the tree stage's hook (4d72cf5) and an empty build folder, on a faster machine: the slice in 55 min to its views, SIGNOFF PASS rfp_slice (28) with run 99's figures, every slice script passes; the top to its placement (its tree stage was run 108)
+     - ``make all`` in a fresh clone of aaa3239 with the tree stage's hook (3314b25) and an empty build folder, on a faster machine: the slice in 55 min to its views, SIGNOFF PASS rfp_slice (28) with run 99's figures, every slice script passes; the top to its placement (its tree stage was run 108)
      - +12.3 (sign-off, slice)
      - -
      - +1.96 (sign-off, slice)

@@ -12,7 +12,7 @@ Run 107: the slice from an empty build folder
 
 ``make all`` in a fresh clone of aaa3239, from 23:37, into which the tree
 stage's hook for a level's own steps and the copying step of run 108 were
-put before the slice reached its tree stage (their content is 4d72cf5's;
+put before the slice reached its tree stage (their content is 3314b25's;
 the slice's settings name no step), then ``make signoff`` from the slice's
 views on.
 The stage stamps give: slice synthesis 23:37, placement 23:41, clock tree

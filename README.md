@@ -39,7 +39,7 @@ hold by the layout stages. Run 97's sign-off of the top does not carry over
 to them.
 
 * Run 107, `make all` from an empty build folder in a fresh clone with
-  4d72cf5's flow, rebuilt the slice in 55 min to its timing views. The sign-off
+  3314b25's flow, rebuilt the slice in 55 min to its timing views. The sign-off
   command gives **SIGNOFF PASS rfp_slice (28 checks)** on that build and
   again on run 109's copy of it, and **SIGNOFF PASS rfp_slice_eco (29
   checks)** on the copy, with run 99's figures (setup
