@@ -106,9 +106,9 @@ window):
 
 The copies left the patch no emptier and filled the band round it. Each
 copy's registers lie among other entries' registers, so the copies stand
-as densely as the registers do, each with a clock net of its own, and the
-tree builder, which clocks the gates on a tree of their own, built a
-deeper tree for 369 of them and balanced the free registers 65.7 ps later.
+as densely as the registers do, each with a clock net of its own. With
+369 gates on the tree that the builder gives the gates, the free registers
+came out 65.7 ps later; the trees' depths were not compared.
 The first global route cleared its overflow in 7 extra passes, as the
 flow's does; the second, after 82 span drivers had moved, was still
 running at its 34th of 50 extra passes, where the flow's needs 12, and was
@@ -126,10 +126,13 @@ came out as runs 99 and 101: tree -5.1 ps at SS with 3,788 hold buffers,
 841 clock nets; global route with 12 extra passes after the moves, 80 lane
 drivers moved, -50.1 ps at SS, 0.0 ps at FF, 49,180 cells, 6,524.9 um2.
 
-The detailed route started at 01:52. Each pass's count was runs 100 and
-102's (31,954 after the first, 327 after the 12th, 148 after the 15th, 135
-after the 17th). Elapsed time by pass, from the router's log (passes 10 to
-12 shared the machine with a landing check and the slice's sign-off runs):
+The detailed route started at 01:52 and ended at 04:30, after 2 h 37 min,
+with 34 markers (``detailed route: 34 markers left``), 31 of them in the
+patch (x 215 to 240 um, y 240 to 265 um). Each pass's count was runs 100
+and 102's (31,954 after the first, 327 after the 12th, 148 after the 15th,
+57 after the 20th). Elapsed time by pass, from the router's log (passes 10
+to 12 shared the machine with a landing check and the slice's sign-off
+runs):
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +149,22 @@ after the 17th). Elapsed time by pass, from the router's log (passes 10 to
    * - 15, 16
      - 140
      - 27 min 39 s
-   * - 17
-     - 135
-     - 26 min 23 s
+   * - 17, 18
+     - 130
+     - 33 min 16 s
+   * - 19 to the end
+     - 34 (57 after the 20th)
+     - 16 min 46 s
 
 The first passes ran on all eight threads and faster than on the old
-machine; from the 15th the passes run long on the patch, as in run 102, and
-17 passes took 2 h 16 min, against about 2 h 30 min for run 100's 17. The
-route was still running when this record was written; its end, the ECO
-and the stages after it are not recorded here.
+machine (run 102's route took 3 h 22 min); the passes from the 13th,
+which work on the patch's last markers, took 93 min of the 2 h 37 min.
+
+The ECO stage started at 04:30 and read, on the extracted wires before its
+repair, ``eco: before, setup SS -117.0 ps, hold FF -3.3 ps, hold SS 15.4
+ps, 108 slew misses``, run 102's line. It was in its repair when this
+record was written; its result, and the stages after it, are not recorded
+here.
 
 The slice's sign-off on this build folder: ``signoff run
 signoff/rfp_slice.toml -j 6 --record`` gave **SIGNOFF PASS rfp_slice, 28

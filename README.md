@@ -21,13 +21,13 @@ before them.*
 
 **Status: `rfp_slice` is signed off from a clean checkout, in both revisions
 (SIGNOFF PASS). The top `rfp` of this commit is not finished and not signed
-off: its layout with this commit's RTL and constraints has reached detailed
-routing again (run 109: 135 router markers after 17 of the router's 20
-passes, each pass's count as runs 100 and 102; run 102's route ended with
-34 markers, and on its routed wires before the ECO setup read -117.0 ps
-at SS, hold -3.3 ps at FF, with 108 slew misses). Its ECO, route fix,
-final stage and sign-off have not run, and the ECO revision of the top is
-not built on it. The last finished, signed-off top is run 97's, SIGNOFF PASS
+off: its layout with this commit's RTL and constraints has reached the ECO
+stage (run 109: detailed route in 2 h 37 min with 34 router markers, each
+pass's count as runs 100 and 102; on its routed wires before the ECO,
+setup -117.0 ps at SS, hold -3.3 ps at FF, 108 slew misses). The ECO's
+repair and whole reroute, the route fix, the final stage and the top's
+sign-off have not run to the end, and the ECO revision of the top is not
+built on it. The last finished, signed-off top is run 97's, SIGNOFF PASS
 `rfp` at commit 905e067, of the design before the two repairs below.**
 
 Two repairs changed the design after run 97: `STATUS.ins_busy` reads 1 when
@@ -49,14 +49,15 @@ to them.
 * Run 109, on a copy of run 107's build folder, built the top with the
   flow's tree: tree stage -5.1 ps at SS with 3,788 hold buffers, global
   route -50.1 ps at SS with 80 lane drivers moved and 49,180 cells, as runs
-  99 and 101. Its detailed route, started at 01:52, had made 17 of its 20
-  passes by 04:08 (135 markers, each pass's count as runs 100 and 102):
-  the first 12 passes took 63 min, the next five 70 min, the 17th alone
-  26 min. It was still running when this commit landed.
+  99 and 101. Its detailed route took 2 h 37 min and left 34 markers, each
+  pass's count as runs 100 and 102: the first 12 passes took 63 min, the
+  rest 93 min, and 31 of the 34 markers stand in the patch. The ECO stage read run 102's figures before
+  its repair (setup -117.0 ps at SS, hold -3.3 ps at FF, 108 slew misses)
+  and was in its repair when this commit landed.
 * From an empty build folder on this machine the flow does not reach the
   top's sign-off in one six-hour window: the slice takes about 1 h, the
-  top to its global route about 50 min, its detailed route over three
-  hours, and the ECO's whole reroute, on the old machine, 1 h 29 min for
+  top to its global route about 50 min, its detailed route 2 h 37 min,
+  and the ECO's whole reroute, on the old machine, 1 h 29 min for
   its first 14 of 20 passes (run 102). It needs a build folder that
   survives from one window to the next.
 * `scan_en` in `shift`: the sign-off command reads the cut copy of
@@ -129,8 +130,8 @@ only.
   On a build folder that holds the routed top, `make` starts again at the
   ECO. From an empty build folder, `make signoff` started at once is the
   shortest way through. The route's passes after its 12th take its
-  markers from 327 to 135 in 70 min (passes 13 to 17, run 109) and to 34
-  by the 20th (run 102), and the ECO then routes every net again, so a
+  markers from 327 to 34 in 93 min (run 109), and the ECO then routes
+  every net again, so a
   smaller pass count for the first route might save that time, at the
   cost of the ECO's repair reading a route with more markers; it has not
   been tried.
