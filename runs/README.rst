@@ -1223,7 +1223,7 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 6,667.1 at cts
    * - 109
      - both
-     - ``make all`` on a copy of run 107's build folder with the flow's tree: the top's tree and global route as runs 99 and 101 (-5.1 ps at cts, -50.1 ps at grt, 841 clock nets); its detailed route in 2 h 37 min with 34 markers (31 in the patch), each pass's count as runs 100 and 102; ECO before -117.0 ps at SS, -3.3 ps hold at FF, 108 slew misses, as run 102; the ECO stopped in its repair at landing; SIGNOFF PASS rfp_slice (28) and rfp_slice_eco (29) on the same folder
+     - ``make all`` on a copy of run 107's build folder with the flow's tree: the top's tree and global route as runs 99 and 101 (-5.1 ps at cts, -50.1 ps at grt, 841 clock nets); its detailed route in 2 h 37 min with 34 markers (31 in the patch), each pass's count as runs 100 and 102; ECO before -117.0 ps at SS, -3.3 ps hold at FF, 108 slew misses, as run 102; the ECO's first round as run 102's, its whole reroute stopped at landing; SIGNOFF PASS rfp_slice (28) and rfp_slice_eco (29) on the same folder
      - -117.0 (ECO before); +12.3 (sign-off, slice)
      - -
      - -3.3 (ECO before); +1.96 (sign-off, slice)

@@ -162,9 +162,12 @@ which work on the patch's last markers, took 93 min of the 2 h 37 min.
 
 The ECO stage started at 04:30 and read, on the extracted wires before its
 repair, ``eco: before, setup SS -117.0 ps, hold FF -3.3 ps, hold SS 15.4
-ps, 108 slew misses``, run 102's line. It was in its repair when this
-record was written; its result, and the stages after it, are not recorded
-here.
+ps, 108 slew misses``, run 102's line. Its first round repeated run 102's
+(``RSZ-0038 Inserted 68 buffers in 76 nets``, 16 slew misses left on
+estimates, 114 cells resized, 7 pin swaps, 69 hold buffers, ``241 cells
+new, resized or moved``, ``838 clock nets keep their wires``), and its
+whole reroute had just started when this record was written; the round's
+result and the stages after it are not recorded here.
 
 The slice's sign-off on this build folder: ``signoff run
 signoff/rfp_slice.toml -j 6 --record`` gave **SIGNOFF PASS rfp_slice, 28

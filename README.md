@@ -51,9 +51,12 @@ to them.
   route -50.1 ps at SS with 80 lane drivers moved and 49,180 cells, as runs
   99 and 101. Its detailed route took 2 h 37 min and left 34 markers, each
   pass's count as runs 100 and 102: the first 12 passes took 63 min, the
-  rest 93 min, and 31 of the 34 markers stand in the patch. The ECO stage read run 102's figures before
-  its repair (setup -117.0 ps at SS, hold -3.3 ps at FF, 108 slew misses)
-  and was in its repair when this commit landed.
+  rest 93 min, and 31 of the 34 markers stand in the patch. The ECO
+  stage read run 102's figures before its repair (setup -117.0 ps at SS,
+  hold -3.3 ps at FF, 108 slew misses), repeated run 102's first round (68
+  slew buffers, 114 cells resized, 69 hold buffers; 241 cells new, resized
+  or moved), and its whole reroute had just started when this commit
+  landed.
 * From an empty build folder on this machine the flow does not reach the
   top's sign-off in one six-hour window: the slice takes about 1 h, the
   top to its global route about 50 min, its detailed route 2 h 37 min,
