@@ -10,8 +10,15 @@ each further round starts from the last round's database and report, while
 markers on signal or clock nets stand, up to --rounds. When the router stops
 on a pin without an access point (DRT-1231), the round runs again from its
 own start with that pin's net routed again whole, for at most --retries
-pins a round and never twice for one pin. Everything the rounds print goes to
-this script's standard output, the stage log.
+pins a round and never twice for one pin.
+
+A repeater's nets are routed only in the round after it, so the slew fix
+runs again on the rounds' database, extracted anew: while pins stand over
+the limit there, it adds repeaters again and its split nets are routed in
+rounds as above, for at most --slew-passes passes of the slew fix in all.
+The last pass's extraction is the stage's own reading of the slew left.
+Everything the rounds print goes to this script's standard output, the
+stage log.
 """
 import argparse
 import os
@@ -29,8 +36,11 @@ def markers(path):
         return len(MARKER.findall(handle.read()))
 
 
-def run_slew_fix(level, out, start):
-    """Runs the slew fix's two phases; returns the database that round 1 starts from."""
+def run_slew_fix(level, out, start, shut_edges=False):
+    """Runs the slew fix's two phases on start; returns the database that the next
+    round starts from and the nets that it split (none where nothing is over
+    the limit or the settings do not ask for the fix). shut_edges: start has
+    no edge strips, so the repair shuts them again."""
     spef = os.path.join(out, "slew_fix.spef")
     mended = os.path.join(out, "slew_fix.odb")
     nets = os.path.join(out, "slew_fix_nets.txt")
@@ -39,7 +49,8 @@ def run_slew_fix(level, out, start):
             os.remove(path)
     for phase in ("extract", "repair"):
         env = dict(os.environ, LEVEL=level, OUT=out, SLEW_PHASE=phase, SLEW_IN=start,
-                   SLEW_SPEF=spef, SLEW_OUT=mended, SLEW_NETS=nets)
+                   SLEW_SPEF=spef, SLEW_OUT=mended, SLEW_NETS=nets,
+                   SLEW_SHUT_EDGES="1" if shut_edges else "0")
         result = subprocess.run(["openroad", "-no_init", "-exit", "flow/slew_fix.tcl"], env=env,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         sys.stdout.write(result.stdout)
@@ -93,16 +104,49 @@ def run_with_access_retries(script, env, pins_file, retries, label):
               f"run again with its net routed whole", flush=True)
 
 
-def run_round(level, out, number, start, report, retries, nets):
-    """Runs one round until it ends or fails for another reason; returns its output."""
+def run_round(level, out, number, start, report, retries, nets, strips):
+    """Runs one round until it ends or fails for another reason; returns its output.
+    strips: start still has the blocks' edge strips, which come off in this round."""
     pins_file = os.path.join(out, "fix_pins.txt")
     nets_file = os.path.join(out, "fix_nets.txt")
     with open(nets_file, "w") as handle:
         handle.write("".join(net + "\n" for net in nets))
     env = dict(os.environ, LEVEL=level, OUT=out, FIX_IN=start, FIX_MARKERS=report,
-               FIX_ROUND=str(number), FIX_PINS=pins_file, FIX_NETS=nets_file)
+               FIX_ROUND=str(number), FIX_PINS=pins_file, FIX_NETS=nets_file,
+               FIX_STRIPS="1" if strips else "0")
     return run_with_access_retries("flow/route_fix.tcl", env, pins_file, retries,
                                    f"route fix: round {number}")
+
+
+def route_rounds(args, start, report, slew_nets, first):
+    """Routes the slew fix's split nets and the markers' nets in rounds numbered
+    from first, the first round taking the edge strips off start; leaves the
+    result in fix.odb and fix_drc.rpt and returns the next round's number."""
+    fix_odb = os.path.join(args.out, "fix.odb")
+    fix_report = os.path.join(args.out, "fix_drc.rpt")
+    start_odb = os.path.join(args.out, "fix_start.odb")
+    start_report = os.path.join(args.out, "fix_start_drc.rpt")
+    last = first + args.rounds - 1
+    for number in range(first, last + 1):
+        output = run_round(args.level, args.out, number, start, report, args.retries,
+                           slew_nets if number == first else [], number == first)
+        if not os.path.isfile(fix_odb) or not os.path.isfile(fix_report):
+            sys.exit(f"route fix: round {number} wrote no database or report")
+        left = markers(fix_report)
+        if number > first and left >= markers(report):
+            print(f"route fix: round {number} left {left} markers, no fewer than the "
+                  f"{markers(report)} before it; the database before it is kept", flush=True)
+            shutil.copyfile(start, fix_odb)
+            shutil.copyfile(report, fix_report)
+            break
+        if left == 0 or "nothing routed" in output or "no signal or clock net" in output:
+            break
+        if number < last:
+            # the next round starts from this one's result
+            shutil.copyfile(fix_odb, start_odb)
+            shutil.copyfile(fix_report, start_report)
+            start, report = start_odb, start_report
+    return number + 1
 
 
 def main():
@@ -117,39 +161,42 @@ def main():
     # not kept.
     parser.add_argument("--rounds", type=int, default=2)
     parser.add_argument("--retries", type=int, default=8)
+    # With one pass, run 110's top kept four pins over the limit at SS, up to
+    # 653.8 ps: among them the input of the pass's own second repeater, and
+    # the far pin of a lane net of 121 um that a BUFx3 drives (run 111).
+    parser.add_argument("--slew-passes", type=int, default=3)
     args = parser.parse_args()
 
     fix_odb = os.path.join(args.out, "fix.odb")
     fix_report = os.path.join(args.out, "fix_drc.rpt")
-    start_odb = os.path.join(args.out, "fix_start.odb")
-    start_report = os.path.join(args.out, "fix_start_drc.rpt")
-    start, report = os.path.join(args.out, "eco.odb"), os.path.join(args.out, "eco_drc.rpt")
+    pass_odb = os.path.join(args.out, "fix_pass.odb")
+    pass_report = os.path.join(args.out, "fix_pass_drc.rpt")
     for path in (fix_odb, fix_report):
         if os.path.exists(path):
             os.remove(path)
-    # the last slew misses first; their split nets are routed in round 1
-    start, slew_nets = run_slew_fix(args.level, args.out, start)
-    for number in range(1, args.rounds + 1):
-        output = run_round(args.level, args.out, number, start, report, args.retries,
-                           slew_nets if number == 1 else [])
-        if not os.path.isfile(fix_odb) or not os.path.isfile(fix_report):
-            sys.exit(f"route fix: round {number} wrote no database or report")
-        left = markers(fix_report)
-        if number > 1 and left >= markers(report):
-            print(f"route fix: round {number} left {left} markers, no fewer than the "
-                  f"{markers(report)} before it; the database before it is kept", flush=True)
-            shutil.copyfile(start, fix_odb)
-            shutil.copyfile(report, fix_report)
+    # the last slew misses first; their split nets are routed in the first round
+    start, slew_nets = run_slew_fix(args.level, args.out, os.path.join(args.out, "eco.odb"))
+    number = route_rounds(args, start, os.path.join(args.out, "eco_drc.rpt"), slew_nets, 1)
+    for slew_pass in range(2, args.slew_passes + 1):
+        if not slew_nets:
             break
-        if left == 0 or "nothing routed" in output or "no signal or clock net" in output:
+        # the rounds' wires measured again; the pass starts from a copy, since
+        # its rounds write fix.odb anew
+        shutil.copyfile(fix_odb, pass_odb)
+        shutil.copyfile(fix_report, pass_report)
+        print(f"route fix: slew fix pass {slew_pass} on the routed rounds' database", flush=True)
+        start, slew_nets = run_slew_fix(args.level, args.out, pass_odb, shut_edges=True)
+        if not slew_nets:
             break
-        if number < args.rounds:
-            # the next round starts from this one's result
-            shutil.copyfile(fix_odb, start_odb)
-            shutil.copyfile(fix_report, start_report)
-            start, report = start_odb, start_report
-    for path in (start_odb, start_report, os.path.join(args.out, "fix_pins.txt"),
-                 os.path.join(args.out, "fix_nets.txt")):
+        number = route_rounds(args, start, pass_report, slew_nets, number)
+    else:
+        if slew_nets:
+            # the last pass's nets are routed but not measured here
+            print(f"route fix: {args.slew_passes} slew fix passes run; the last one's "
+                  f"repeaters are routed, their slew not read again", flush=True)
+    for path in (os.path.join(args.out, name) for name in
+                 ("fix_start.odb", "fix_start_drc.rpt", "fix_pass.odb", "fix_pass_drc.rpt",
+                  "fix_pins.txt", "fix_nets.txt")):
         if os.path.exists(path):
             os.remove(path)
     print(f"route fix: {markers(fix_report)} markers left")

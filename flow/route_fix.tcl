@@ -14,15 +14,18 @@
 # that router's state (run 71: its region query was not read again, and
 # after 9 passes 144 markers stood, 44 of them M6 shorts). FIX_IN is the
 # routed database, FIX_MARKERS the router report whose markers name the
-# nets, FIX_ROUND the round (the strips come off in the first) and FIX_PINS
-# a file of pins, one a line, whose nets are routed again too. With no strip
-# taken off and no net named, the database goes on byte for byte.
+# nets, FIX_ROUND the round, FIX_STRIPS 1 where FIX_IN still has the strips
+# (the ECO's database, or the slew fix's, which shuts them again before its
+# global route), so that they come off in this round, and FIX_PINS a file of
+# pins, one a line, whose nets are routed again too. With no strip taken off
+# and no net named, the database goes on byte for byte.
 
 source flow/setup.tcl
 source flow/settings/${level}_route.tcl
 set fix_in $::env(FIX_IN)
 set fix_markers $::env(FIX_MARKERS)
 set fix_round $::env(FIX_ROUND)
+set fix_strips $::env(FIX_STRIPS)
 set fix_pins $::env(FIX_PINS)
 read_db $fix_in
 set block [ord::get_db_block]
@@ -30,7 +33,7 @@ set tech [ord::get_db_tech]
 
 # the strips, as the global-route stage made them
 set taken 0
-if {$fix_round == 1 && [info exists block_edge_layers]} {
+if {$fix_strips && [info exists block_edge_layers]} {
   set layers [lmap name $block_edge_layers { $tech findLayer $name }]
   # one strip a layer on each side edge where a block's obstructions leave a gap
   set boxes {}

@@ -20,7 +20,11 @@
 # patches from the wires that it reads: SLEW_PHASE=extract writes the
 # parasitics of SLEW_IN to SLEW_SPEF; SLEW_PHASE=repair reads them and
 # writes the mended database to SLEW_OUT. Where the level's settings give no
-# fix_slew_buffer, both phases only say so.
+# fix_slew_buffer, both phases only say so. The route fix runs the two
+# phases again on its own routed database, where its rounds have taken the
+# blocks' edge strips off; SLEW_SHUT_EDGES=1 then shuts them again ahead of
+# the global route, as the global-route stage does, and the route fix's next
+# round takes them off.
 
 source flow/setup.tcl
 source flow/settings/${level}_route.tcl
@@ -90,6 +94,9 @@ if {![info exists fix_slew_buffer]} {
     puts "slew fix: nothing to mend"
   } else {
     # The global router is set up first, so that the split nets get guides.
+    if {[info exists ::env(SLEW_SHUT_EDGES)] && $::env(SLEW_SHUT_EDGES) && [info exists block_edge_layers]} {
+      shut_block_edges $block_edge_layers
+    }
     route_globally $out/slew_congestion.rpt
     global_route -start_incremental
 
