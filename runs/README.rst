@@ -36,6 +36,7 @@ The records below explain the runs that changed the plan or the flow:
 * Seventeenth pass: the repaired top routed, and where its router spends its time (``seventeenth_pass.rst``)
 * Eighteenth pass: the whole flow again from an empty build folder, and where the window's gates go (``eighteenth_pass.rst``)
 * Nineteenth pass: the flow on a faster machine, and the window's gates copied (``nineteenth_pass.rst``)
+* Twentieth pass: the top's sign-off misses from a clean checkout, and the lane under both (``twentieth_pass.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -1231,3 +1232,23 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - 34 (top route)
      - 49,180 at grt
      - 6,524.9 at grt
+   * - 110
+     - both
+     - ``make signoff`` at 3104a0c from a clean checkout on two other machines, of which only the top's failing sign-off lines are at hand: SIGNOFF FAIL rfp on setup (-131.6 ps at SS on u_slice0/rsp_valid[5] to u_retire.g_entry[34].hit[5], 100 endpoints, 4.74 ns in all; func and func_eco) and signal slew (4 pins over at SS, up to 653.8 ps at _41272_/B; func, shift and func_eco); the other results are not at hand
+     - -131.6 (sign-off, top)
+     - -4,740 (sign-off's count, 100 endpoints)
+     - no hold item failed (sign-off, top)
+     - -
+     - -
+     - -
+     - -
+   * - 111
+     - both
+     - ``make all`` at 3104a0c in a fresh clone with an empty build folder: SIGNOFF PASS rfp_slice (29 checks, version 1.6d) with run 99's figures; the top's tree and global route as runs 101 and 109; the early run again reads the scan_en crossing item as before; net14711, the lane net under both of run 110's misses, traced on the global-route database; the top's detailed route in 2 h 29 min, 34 markers, its route.odb run 109's file, make all stopped as its ECO began; the route fix at 118327a tried on a copy of that routed database as if it were the ECO's: 108 pins over the limit, 108 repeaters, its first round stopped at landing after 12 of 20 passes (408 markers), the second pass not run
+     - -117.0 (routed, before the ECO); -50.1 at grt; +12.3 (sign-off, slice)
+     - -376.7 at grt
+     - -3.3 (routed, before the ECO); +1.96 (sign-off, slice)
+     - 0
+     - 0 (slice); 34 (top route)
+     - 49,180 at grt; 30,569 (slice)
+     - 6,524.9 at grt; 3,774.8 (slice)
