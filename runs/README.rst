@@ -1244,7 +1244,7 @@ Runs 60 to 65 are explained in ``sixth_pass.rst`` and runs 66 to 68 in
      - -
    * - 111
      - both
-     - ``make all`` at 3104a0c in a fresh clone with an empty build folder: SIGNOFF PASS rfp_slice (29 checks, version 1.6d) with run 99's figures; the top's tree and global route as runs 101 and 109; the early run again reads the scan_en crossing item as before; net14711, the lane net under both of run 110's misses, traced on the global-route database; the top's detailed route in 2 h 29 min, 34 markers, its route.odb run 109's file, make all stopped as its ECO began; the route fix at 118327a tried on a copy of that routed database as if it were the ECO's: 108 pins over the limit, 108 repeaters, its first round stopped at landing after 12 of 20 passes (408 markers), the second pass not run
+     - ``make all`` at 3104a0c in a fresh clone with an empty build folder: SIGNOFF PASS rfp_slice (29 checks, version 1.6d) with run 99's figures; the top's tree and global route as runs 101 and 109; the early run again reads the scan_en crossing item as before; net14711, the lane net under both of run 110's misses, traced on the global-route database; the top's detailed route in 2 h 29 min, 34 markers, its route.odb run 109's file, make all stopped as its ECO began; the route fix at 118327a tried on a copy of that routed database as if it were the ECO's: 108 pins over the limit, 108 repeaters, its first round stopped at landing after 13 of 20 passes (378 markers), the second pass not run
      - -117.0 (routed, before the ECO); -50.1 at grt; +12.3 (sign-off, slice)
      - -376.7 at grt
      - -3.3 (routed, before the ECO); +1.96 (sign-off, slice)

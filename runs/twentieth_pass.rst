@@ -183,9 +183,9 @@ Among them is ``_41272_/A`` at 423.6 ps, the decode gate's other input, on
 gave the 108 pins 108 repeaters and read none over the limit on placement
 estimates (setup -59.6 ps on them). Its first round took the 8 edge strips
 off and routed the 216 split nets with the 34 markers' nets:
-9,707 markers after its first pass, 545 after its eighth and 408 after its
-12th, about 50 min in, when the test was stopped so that this record could
-land. The round did not end, and the second pass did not run. This test
+9,707 markers after its first pass, 545 after its eighth, 408 after its
+12th and 378 after its 13th, about 57 min in, when the test was stopped so
+that this record could land. The round did not end, and the second pass did not run. This test
 says only that the stage runs on the top through its first round's
 routing; whether the passes end with no pin over the limit there, on this
 database or on an ECO's, is not known.
