@@ -341,7 +341,8 @@ periods after ``rst_n`` rises. An access that starts in that window or meets
 its start may also end normally. In both cases ``apb_pslverr`` tells which
 happened: with 0 the access took effect exactly once, with 1 it had none. An
 access in flight when ``rst_n`` falls ends, with or without an error, by the
-fourth ``apb_pclk`` edge after the fall.
+fourth ``apb_pclk`` edge after the fall, or by the fifth when ``rst_n`` falls
+before the second ``apb_pclk`` edge after ``apb_presetn`` rises.
 
 Resets
 ------
