@@ -8,13 +8,14 @@
 # wires of that database, found 2 of them and changed nothing, since it
 # buffers along a Steiner tree of the pins' straight-line distance.
 #
-# So each pin over the limit gets a repeater of its own, halfway between its
-# net's driver and the pin; where that point lies over a block (a slice or an
+# So the pins over the limit get repeaters, halfway between their net's
+# driver and the pins; where that point lies over a block (a slice or an
 # SRAM), the repeater goes to the nearest point beside the block, which is
-# the channel that the routed wire takes. The repeater drives that pin
-# alone, and the rest of the net stays on the driver. The nets that it
-# splits lose their wires and get new guides from the global router, and the
-# route fix routes them with the markers' nets.
+# the channel that the routed wire takes. A net's pins over the limit that
+# lie close together (fix_slew_group in the settings) share one repeater,
+# which drives them alone; the rest of the net stays on the driver. The nets
+# that it splits lose their wires and get new guides from the global router,
+# and the route fix routes them with the markers' nets.
 #
 # Two phases, each its own process, since an extraction drops the router's
 # patches from the wires that it reads: SLEW_PHASE=extract writes the
@@ -116,22 +117,71 @@ if {![info exists fix_slew_buffer]} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
     }
-    set split {}
-    set added 0
+    # The pins over the limit, by net, each with its location
+    set by_net [dict create]
     foreach entry $violators {
       lassign $entry pin_name slew limit
       set pin [get_pins $pin_name]
-      set net [get_nets -of_objects $pin]
-      set dbnet [sta::sta_to_db_net $net]
+      set dbnet [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set load [sta::sta_to_db_pin $pin]
+      if {$load eq "NULL" || $load eq ""} { error "slew fix: $pin_name is no cell pin" }
+      lassign [$load getAvgXY] - lx ly
+      dict lappend by_net [$dbnet getName] [list $pin_name $slew $lx $ly]
+    }
+    # A net's pins over the limit that lie within fix_slew_group of one
+    # another, chained, share one repeater, so that one net, not one a pin,
+    # takes the span from the repeater to them.
+    set reach [expr {round([expr {[info exists fix_slew_group] ? $fix_slew_group : 0.0}] * $dbu)}]
+    set groups {}
+    dict for {net_name pins} $by_net {
+      set left $pins
+      while {[llength $left] > 0} {
+        set group [list [lindex $left 0]]
+        set left [lrange $left 1 end]
+        set grown 1
+        while {$grown} {
+          set grown 0
+          set rest {}
+          foreach candidate $left {
+            lassign $candidate - - cx cy
+            set near 0
+            foreach member $group {
+              lassign $member - - mx my
+              if {abs($cx - $mx) + abs($cy - $my) <= $reach} { set near 1; break }
+            }
+            if {$near} { lappend group $candidate; set grown 1 } else { lappend rest $candidate }
+          }
+          set left $rest
+        }
+        lappend groups [list $net_name $group]
+      }
+    }
+
+    set split {}
+    set added 0
+    foreach entry $groups {
+      lassign $entry net_name group
+      set dbnet [$block findNet $net_name]
       set driver ""
       foreach iterm [$dbnet getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm }
       }
-      if {$driver eq ""} { error "slew fix: net [$dbnet getName] of $pin_name has no driving cell" }
+      if {$driver eq ""} { error "slew fix: net $net_name has no driving cell" }
       lassign [$driver getAvgXY] - dx dy
-      set load [sta::sta_to_db_pin $pin]
-      if {$load eq "NULL" || $load eq ""} { error "slew fix: $pin_name is no cell pin" }
-      lassign [$load getAvgXY] - lx ly
+      # halfway between the driver and the middle of the group's pins
+      set pin_names {}
+      set sx 0
+      set sy 0
+      set worst 0.0
+      foreach member $group {
+        lassign $member pin_name slew lx ly
+        lappend pin_names $pin_name
+        incr sx $lx
+        incr sy $ly
+        set worst [expr {max($worst, $slew)}]
+      }
+      set lx [expr {$sx / [llength $group]}]
+      set ly [expr {$sy / [llength $group]}]
       set x [expr {($dx + $lx) / 2}]
       set y [expr {($dy + $ly) / 2}]
       # off any block, to its nearest edge, 1 um beyond it
@@ -151,10 +201,10 @@ if {![info exists fix_slew_buffer]} {
       set kept [$dbnet isDoNotTouch]
       if {$kept} { $dbnet setDoNotTouch 0 }
       set name slew_fix_[incr added]
-      insert_buffer -buffer_cell $fix_slew_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net \
+      insert_buffer -buffer_cell $fix_slew_buffer -load_pins [get_pins $pin_names] -buffer_name $name -net_name ${name}_net \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       # insert_buffer appends a number to the names that it is given
-      set new_net [$load getNet]
+      set new_net [[sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]] getNet]
       if {$kept} {
         $dbnet setDoNotTouch 1
         $new_net setDoNotTouch 1
@@ -164,13 +214,19 @@ if {![info exists fix_slew_buffer]} {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set inst [$iterm getInst] }
       }
       if {$inst eq "" || ![string match ${name}* [$inst getName]] || [$new_net getName] eq [$dbnet getName]} {
-        error "slew fix: no repeater ahead of $pin_name"
+        error "slew fix: no repeater ahead of [join $pin_names { }]"
+      }
+      foreach pin_name $pin_names {
+        if {[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] ne $new_net} {
+          error "slew fix: $pin_name is not on the net of [$inst getName]"
+        }
       }
       lassign [$inst getLocation] ix iy
-      puts [format "slew fix: %s at %.1f ps on net %s: %s at %.3f %.3f um, driver at %.3f %.3f, pin at %.3f %.3f" \
-        $pin_name $slew [$dbnet getName] [$inst getName] [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}] \
-        [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]]
-      lappend split [$dbnet getName] [$new_net getName]
+      puts [format "slew fix: %d pin%s up to %.1f ps on net %s: %s at %.3f %.3f um, driver at %.3f %.3f, pins around %.3f %.3f: %s" \
+        [llength $pin_names] [expr {[llength $pin_names] == 1 ? "" : "s"}] $worst $net_name [$inst getName] [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}] \
+        [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] \
+        [join $pin_names { }]]
+      lappend split $net_name [$new_net getName]
     }
     # the repeaters legalized, every other cell locked
     set locked {}
