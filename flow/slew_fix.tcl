@@ -91,13 +91,71 @@ if {![info exists fix_slew_buffer]} {
   }
   puts "slew fix: [llength $violators] pins over the limit on the extracted wires"
 
-  if {[llength $violators] == 0} {
+  # The pins over the limit, by net, each with its location
+  set by_net [dict create]
+  foreach entry $violators {
+    lassign $entry pin_name slew limit
+    set pin [get_pins $pin_name]
+    set dbnet [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set load [sta::sta_to_db_pin $pin]
+    if {$load eq "NULL" || $load eq ""} { error "slew fix: $pin_name is no cell pin" }
+    # A driver's own pin over the limit has no load to take a repeater; the
+    # repeaters of its net's loads, if any, take load off it.
+    if {[$load getIoType] eq "OUTPUT"} {
+      puts [format "slew fix: %s at %.1f ps drives its net, no repeater ahead of it" $pin_name $slew]
+      continue
+    }
+    lassign [$load getAvgXY] - lx ly
+    dict lappend by_net [$dbnet getName] [list $pin_name $slew $lx $ly]
+  }
+  # A net's pins over the limit that lie within fix_slew_group of one
+  # another, chained, share one repeater, so that one net, not one a pin,
+  # takes the span from the repeater to them.
+  set reach [expr {round([expr {[info exists fix_slew_group] ? $fix_slew_group : 0.0}] * $dbu)}]
+  set groups {}
+  dict for {net_name pins} $by_net {
+    set left $pins
+    while {[llength $left] > 0} {
+      set group [list [lindex $left 0]]
+      set left [lrange $left 1 end]
+      set grown 1
+      while {$grown} {
+        set grown 0
+        set rest {}
+        foreach candidate $left {
+          lassign $candidate - - cx cy
+          set near 0
+          foreach member $group {
+            lassign $member - - mx my
+            if {abs($cx - $mx) + abs($cy - $my) <= $reach} { set near 1; break }
+          }
+          if {$near} { lappend group $candidate; set grown 1 } else { lappend rest $candidate }
+        }
+        set left $rest
+      }
+      lappend groups [list $net_name $group]
+    }
+  }
+
+  if {[llength $groups] == 0} {
     puts "slew fix: nothing to mend"
   } else {
     # The global router is set up first, so that the split nets get guides.
     if {[info exists ::env(SLEW_SHUT_EDGES)] && $::env(SLEW_SHUT_EDGES) && [info exists block_edge_layers]} {
       shut_block_edges $block_edge_layers
     }
+    # No layer derating here. The level's derating is a margin for a first
+    # route; on a routed database it sent the split nets' guides round the
+    # top's north band: on run 112's ECO database the guides of the grouped
+    # repeater's net to _41272_/B, whose pins stand 52 um apart on one row,
+    # reached the die's north edge 34 um away, and run 112's first pass
+    # routed its ungrouped twin 286.9 um long (653.8 ps at SS). With no
+    # derating they keep within 5.1 um of the row. That the router counts
+    # the routed wires against the derated capacity is read off this
+    # behaviour, not off its report. The split nets are few, so the real
+    # tracks serve them.
+    set layer_adjustment 0.0
+    set layer_adjustments {}
     route_globally $out/slew_congestion.rpt
     global_route -start_incremental
 
@@ -117,46 +175,6 @@ if {![info exists fix_slew_buffer]} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
     }
-    # The pins over the limit, by net, each with its location
-    set by_net [dict create]
-    foreach entry $violators {
-      lassign $entry pin_name slew limit
-      set pin [get_pins $pin_name]
-      set dbnet [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      set load [sta::sta_to_db_pin $pin]
-      if {$load eq "NULL" || $load eq ""} { error "slew fix: $pin_name is no cell pin" }
-      lassign [$load getAvgXY] - lx ly
-      dict lappend by_net [$dbnet getName] [list $pin_name $slew $lx $ly]
-    }
-    # A net's pins over the limit that lie within fix_slew_group of one
-    # another, chained, share one repeater, so that one net, not one a pin,
-    # takes the span from the repeater to them.
-    set reach [expr {round([expr {[info exists fix_slew_group] ? $fix_slew_group : 0.0}] * $dbu)}]
-    set groups {}
-    dict for {net_name pins} $by_net {
-      set left $pins
-      while {[llength $left] > 0} {
-        set group [list [lindex $left 0]]
-        set left [lrange $left 1 end]
-        set grown 1
-        while {$grown} {
-          set grown 0
-          set rest {}
-          foreach candidate $left {
-            lassign $candidate - - cx cy
-            set near 0
-            foreach member $group {
-              lassign $member - - mx my
-              if {abs($cx - $mx) + abs($cy - $my) <= $reach} { set near 1; break }
-            }
-            if {$near} { lappend group $candidate; set grown 1 } else { lappend rest $candidate }
-          }
-          set left $rest
-        }
-        lappend groups [list $net_name $group]
-      }
-    }
-
     set split {}
     set added 0
     foreach entry $groups {
