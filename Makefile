@@ -112,19 +112,21 @@ PRE_TREE_rfp_slice =
 	  --outputs build/$*/eco.odb build/$*/eco_drc.rpt build/$*/eco_vt_swaps.txt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=eco $(OPENROAD) flow/eco.tcl
 
-# the last slew misses mended by repeaters, then the router's last markers
-# by routing their nets again
+# the last slew misses mended by repeaters, the router's last markers by
+# routing their nets again, then the last setup misses by sizing
 %-fix: %-eco
 	$(STAMP) --stamp build/$*/fix.stamp --log build/$*/fix.log \
 	  --inputs build/$*/eco.odb build/$*/eco_drc.rpt $(SDC_$*) $(FLOW_COMMON) $(VIEWS_$*) $(SETTINGS) \
 	    flow/settings/$*_route.tcl flow/settings/$*_fix.tcl flow/checks.tcl flow/global_route.tcl \
 	    flow/slew_fix.tcl flow/route_fix.tcl flow/route_fix.py \
-	  --outputs build/$*/fix.odb build/$*/fix_drc.rpt \
+	    flow/setup_fix.tcl flow/eco_common.tcl flow/cell_masters.tcl flow/extract.tcl build/$*/eco_vt_swaps.txt \
+	  --outputs build/$*/fix.odb build/$*/fix_drc.rpt build/$*/fix_sizes.txt \
 	  -- env SDC=$(SDC_$*) python3 flow/route_fix.py --level $* --out build/$*
 
 %-final: %-fix
 	$(STAMP) --stamp build/$*/final.stamp --log build/$*/final.log \
-	  --inputs build/$*/fix.odb build/$*/fix_drc.rpt build/$*/eco_vt_swaps.txt $(SDC_$*) $(BACK_COMMON) flow/final.tcl \
+	  --inputs build/$*/fix.odb build/$*/fix_drc.rpt build/$*/eco_vt_swaps.txt build/$*/fix_sizes.txt $(SDC_$*) $(BACK_COMMON) \
+	    flow/cell_masters.tcl flow/final.tcl \
 	  --outputs build/$*/final.odb build/$*/final.def build/$*/final.v build/$*/final.spef build/$*/final_timing.rpt \
 	  -- env LEVEL=$* OUT=build/$* SDC=$(SDC_$*) STAGE=final $(OPENROAD) flow/final.tcl
 

@@ -22,19 +22,20 @@ rfp-revision-edit: rfp-final rfp_slice-abstract
 	  -- env LEVEL=rfp OUT=build/rfp_eco SDC=$(REVISION_SDC) BASE_ODB=build/rfp/final.odb BASE_SPEF=build/rfp/final.spef \
 	    python3 flow/revision_edit.py --out build/rfp_eco
 
-# the base's slew fix and route fix, on the revision's routed database
+# the base's slew fix, route fix and setup fix, on the revision's routed database
 rfp-revision-mend: rfp-revision-edit
 	$(STAMP) --stamp build/rfp_eco/fix.stamp --log build/rfp_eco/fix.log \
 	  --inputs build/rfp_eco/eco.odb build/rfp_eco/eco_drc.rpt $(REVISION_SDC) $(REVISION_COMMON) flow/settings/rfp_fix.tcl \
 	    flow/slew_fix.tcl flow/route_fix.tcl flow/route_fix.py \
-	  --outputs build/rfp_eco/fix.odb build/rfp_eco/fix_drc.rpt \
+	    flow/setup_fix.tcl flow/eco_common.tcl flow/cell_masters.tcl flow/extract.tcl build/rfp_eco/eco_vt_swaps.txt \
+	  --outputs build/rfp_eco/fix.odb build/rfp_eco/fix_drc.rpt build/rfp_eco/fix_sizes.txt \
 	  -- env SDC=$(REVISION_SDC) python3 flow/route_fix.py --level rfp --out build/rfp_eco
 
 # Vt swaps, fill and the final views, as the base's final stage makes them
 rfp-revision-finish: rfp-revision-mend
 	$(STAMP) --stamp build/rfp_eco/final.stamp --log build/rfp_eco/final.log \
-	  --inputs build/rfp_eco/fix.odb build/rfp_eco/fix_drc.rpt build/rfp_eco/eco_vt_swaps.txt $(REVISION_SDC) \
-	    $(REVISION_COMMON) flow/clock_report.tcl flow/report_timing.tcl flow/final.tcl \
+	  --inputs build/rfp_eco/fix.odb build/rfp_eco/fix_drc.rpt build/rfp_eco/eco_vt_swaps.txt build/rfp_eco/fix_sizes.txt \
+	    $(REVISION_SDC) $(REVISION_COMMON) flow/clock_report.tcl flow/report_timing.tcl flow/cell_masters.tcl flow/final.tcl \
 	  --outputs build/rfp_eco/final.odb build/rfp_eco/final.def build/rfp_eco/final.v build/rfp_eco/final.spef \
 	    build/rfp_eco/final_timing.rpt \
 	  -- env LEVEL=rfp OUT=build/rfp_eco SDC=$(REVISION_SDC) STAGE=final $(OPENROAD) flow/final.tcl

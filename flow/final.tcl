@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/clock_report.tcl
+source flow/cell_masters.tcl
 source flow/settings/${level}_route.tcl
 read_timing_views
 read_db $out/fix.odb
@@ -10,14 +11,19 @@ set block [ord::get_db_block]
 
 # The Vt swaps that the ECO stage chose on extracted wires, made by name. A
 # cell and its SLVT twin share one footprint, so every wire stands. This
-# comes before any extraction, which would drop the router's patches.
+# comes before any extraction, which would drop the router's patches. A cell
+# that the route fix's setup fix sized, on the wires with these swaps made,
+# keeps the master that the fix gave it.
+set sized [dict create]
+foreach pair [read_cell_masters $out/fix_sizes.txt] { dict set sized {*}$pair }
 set swaps 0
-foreach line [split [exec cat $out/eco_vt_swaps.txt] \n] {
-  if {[string trim $line] eq ""} continue
-  # read as words, not as a Tcl list, so that an escaped bracket in a
-  # register's name stays as the database holds it (run 97: read as a list,
-  # u_dispatch.req_bank\[15\]$_DFF_P_ lost its backslashes and was not found)
-  lassign [regexp -all -inline {\S+} $line] name master_name
+set kept 0
+foreach pair [read_cell_masters $out/eco_vt_swaps.txt] {
+  lassign $pair name master_name
+  if {[dict exists $sized $name]} {
+    incr kept
+    continue
+  }
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} { error "vt swap: no $name or no $master_name" }
@@ -27,7 +33,13 @@ foreach line [split [exec cat $out/eco_vt_swaps.txt] \n] {
   $inst swapMaster $master
   incr swaps
 }
-puts "vt swap: $swaps cells swapped"
+dict for {name master_name} $sized {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+    error "vt swap: $name does not hold $master_name, the setup fix's size"
+  }
+}
+puts "vt swap: $swaps cells swapped, $kept left as the setup fix sized them ([dict size $sized] sized)"
 
 # Nets named as an instance
 # The top's clock-tree stage gave its slice-branch buffers and their nets

@@ -17,6 +17,9 @@ runs again on the rounds' database, extracted anew: while pins stand over
 the limit there, it adds repeaters again and its split nets are routed in
 rounds as above, for at most --slew-passes passes of the slew fix in all.
 The last pass's extraction is the stage's own reading of the slew left.
+Last, flow/setup_fix.tcl sizes cells up on the setup misses left, where
+the settings ask for it, and their nets are routed in rounds as above; it
+writes the sized cells to fix_sizes.txt, which the final stage reads.
 Everything the rounds print goes to this script's standard output, the
 stage log.
 """
@@ -67,6 +70,36 @@ def run_slew_fix(level, out, start, shut_edges=False):
         names = [line.strip() for line in handle if line.strip()]
     if not names:
         sys.exit("slew fix: repair named no nets")
+    return mended, names
+
+
+def run_setup_fix(level, out, start):
+    """Runs the setup fix on start; returns the database that the next round
+    starts from and the nets of the cells that it sized (none where it sized
+    nothing or the settings do not ask for it). It writes fix_sizes.txt, the
+    sized cells, in every case."""
+    mended = os.path.join(out, "setup_fix.odb")
+    nets = os.path.join(out, "setup_fix_nets.txt")
+    sizes = os.path.join(out, "fix_sizes.txt")
+    for path in (mended, nets, sizes):
+        if os.path.exists(path):
+            os.remove(path)
+    env = dict(os.environ, LEVEL=level, OUT=out, SETUP_IN=start, SETUP_OUT=mended,
+               SETUP_NETS=nets, SETUP_SIZES=sizes)
+    result = subprocess.run(["openroad", "-no_init", "-exit", "flow/setup_fix.tcl"], env=env,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    sys.stdout.write(result.stdout)
+    sys.stdout.flush()
+    if result.returncode != 0:
+        sys.exit(f"setup fix: failed with exit code {result.returncode}")
+    if not os.path.isfile(sizes) or not os.path.isfile(nets):
+        sys.exit("setup fix: wrote no size or net list")
+    with open(nets) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names:
+        return start, []
+    if not os.path.isfile(mended):
+        sys.exit("setup fix: sized cells but wrote no database")
     return mended, names
 
 
@@ -194,6 +227,12 @@ def main():
             # the last pass's nets are routed but not measured here
             print(f"route fix: {args.slew_passes} slew fix passes run; the last one's "
                   f"repeaters are routed, their slew not read again", flush=True)
+    # the last setup misses, on the routed wires with the ECO's Vt swaps
+    shutil.copyfile(fix_odb, pass_odb)
+    shutil.copyfile(fix_report, pass_report)
+    start, setup_nets = run_setup_fix(args.level, args.out, pass_odb)
+    if setup_nets:
+        route_rounds(args, start, pass_report, setup_nets, number)
     for path in (os.path.join(args.out, name) for name in
                  ("fix_start.odb", "fix_start_drc.rpt", "fix_pass.odb", "fix_pass_drc.rpt",
                   "fix_pins.txt", "fix_nets.txt")):

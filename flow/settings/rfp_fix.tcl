@@ -11,3 +11,8 @@ set fix_slew_buffer BUFx4f_ASAP7_75t_L
 # lane 0.3 um apart, and gave each pin a repeater and a net of its own along
 # the same span.
 set fix_slew_group 20.0
+# The setup fix sizes cells up on the paths left below this margin (ps) on
+# the route fix's wires with the ECO's Vt swaps: run 112's final database
+# missed by 6.2 ps on one request lane into slice 3, and sized in place
+# without new wires the lane came out at +1.1 ps.
+set fix_setup_margin 5
