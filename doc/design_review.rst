@@ -239,5 +239,7 @@ listed in the testbench's test plan.
      - The ECO's slew margin of 10% is below the 20% used at placement for
        nets that are still estimated.
      - Not changed: the route fix stage reads every pin on extracted wires
-       after the ECO and puts a repeater on each one over the limit.
-     - Sign-off electrical check on run 80 and the next full run.
+       after the ECO, puts repeaters on the pins over the limit (one for
+       the close pins of a net), and reads its routed result again.
+     - Sign-off electrical check on run 80, and on run 114, where it
+       found no pin over the limit at the top.

@@ -1,18 +1,18 @@
 name,figure,value
 rfp,bench_rows_per_kcycle,966.9
-rfp,cell_area_um2,6483.68
+rfp,cell_area_um2,6551.03
 rfp,core_area_um2,84431.3
 rfp,die_area_um2,84431.3
-rfp,excepted_endpoints,1330
-rfp,exceptions,15
-rfp,hold_slack_ns,9e-05
+rfp,excepted_endpoints,19453
+rfp,exceptions,16
+rfp,hold_slack_ns,0.000941
 rfp,max_delays_ns,0.888
 rfp,period_ns,0.888
-rfp,power_mw,263.486
-rfp,setup_slack_ns,-0.001435
-rfp,synth_cells,40296
-rfp,timed_endpoints,42380
-rfp,wire_length_um,608482
+rfp,power_mw,263.47
+rfp,setup_slack_ns,-0.005592
+rfp,synth_cells,40411
+rfp,timed_endpoints,48431
+rfp,wire_length_um,623293
 rfp_eco,bench_rows_per_kcycle,966.9
 rfp_eco,cell_area_um2,6483.68
 rfp_eco,core_area_um2,84431.3

@@ -16,22 +16,25 @@ of the run table): the eight banks in two rows of four, the cells of each
 first-level module coloured, other logic grey, the lane, grant and result
 logic in the north band. `runs/rfp_route.png` is the top with the two
 repairs below after its detailed route (run 102), before its ECO;
-`runs/rfp_final.png` is the last finished top, run 92's, of the design
-before them.*
+`runs/rfp_final.png` is its final database of run 114 (four slices as
+blocks, the two sideband SRAMs at the north-east, the top's cells in the
+north band and the channels).*
 
 **Status: `rfp_slice` is signed off from a clean checkout, in both
-revisions (SIGNOFF PASS, runs 109 and 111). The top `rfp` is not signed
-off. `make signoff` from a clean checkout of 3104a0c, whose design and
-flow, but for the route fix, this commit keeps, built the top to its final
-database, and the sign-off command fails it on two items (run 110): setup
-at SS, -131.6 ps on `u_slice0/rsp_valid[5]` to
-`u_retire.g_entry[34].hit[5]`, 100 endpoints and 4.74 ns in all, and
-signal slew, 4 pins over the 320 ps limit at SS (up to 653.8 ps), 3 at TT
-and 2 at FF in func, with shift and func_eco failing too. Both stand as
-misses in the pending list. The ECO revision of the top, `make handoff`
-and release 1.0 wait for a signed-off base. The last signed-off top is run
-97's, SIGNOFF PASS `rfp` at commit 905e067, of the design before the two
-repairs below.**
+revisions (SIGNOFF PASS, runs 109 and 111; 29 checks with version 1.6d of
+the command, runs 112 and 114). The top `rfp` is not signed off. On run 114
+(`make signoff` at 053b911 on run 112's ECO database), whose final
+database this commit's flow writes again byte for byte, the sign-off
+command leaves one miss open: setup at SS, -5.6 ps on
+`u_dispatch.req_pos[170]` into `u_slice3`, one endpoint, listed in the
+pending list. Every other item of the top passed (DRC on the drawn
+windows, LVS, gate-level simulation, equivalence, RTL comparison, signal
+slew, hold), but for the electrical check, which failed only because the
+pending list still held a slew row under which nothing failed (this
+commit removes it), and the `scan_en` crossing under its 'tool:' row. The
+ECO revision of the top, `make handoff` and release 1.0 wait for a
+signed-off base. The last signed-off top is run 97's, SIGNOFF PASS `rfp`
+at commit 905e067, of the design before the two repairs below.**
 
 Two repairs changed the design after run 97: `STATUS.ins_busy` reads 1 when
 an install was in flight at any time since the previous `STATUS` read was
@@ -41,33 +44,36 @@ clock-gate test enable at SS and FF with the tester's 4 ns, and repaired for
 hold by the layout stages. Run 97's sign-off of the top does not carry over
 to them.
 
-* Both misses of run 110 lie on one result lane. Slice 0's `rsp_valid[5]`
-  drives a BUFx3 beside its pin, and that buffer drives 121 um along the
-  north band's south row to the lane's decode (`_41272_`, an AND2x2). The
-  slew miss is at that gate's input, and the setup miss is the path
-  through it, which has +173.2 ps on placement estimates (run 111's
-  global-route database). The second pin over the limit,
-  `slew_fix_222086/A`, is the input of the route fix's second repeater.
-* The route fix measures its own result: its slew fix runs again on the
-  extracted wires of the routed rounds while pins stand over the limit, at
-  most three passes in all, and the split nets of each pass are routed as
-  the first pass's are. Run 110 had one pass. The passes have run on the
-  slice with a tighter limit of 290 ps set for the test (52 pins over,
-  mended in the first pass, none left in the second). On the top they
-  have run only on the routed database before the ECO, standing in for
-  the ECO's (108 pins over, 108 repeaters), and that test was stopped in
-  its first round's routing, so no second pass has run on the top. The
-  top has not been built to sign-off with them, so both misses stand.
-* Run 111, `make all` at 3104a0c from an empty build folder on this
-  machine, rebuilt the slice to its views in 60 min. The sign-off command
-  gives **SIGNOFF PASS rfp_slice (29 checks)** on it, with run 99's
-  figures (setup +12.3 ps, hold +1.96 ps at FF, 30,569 cells). The top
-  came out as runs 101 and 109 to its global route (-50.1 ps at SS, 80
-  lane drivers moved, 49,180 cells), and its detailed route, in 2 h 29
-  min with 34 markers, wrote run 109's database again (setup -117.0 ps at
-  SS, hold -3.3 ps at FF and 108 pins over the slew limit on its
-  extracted wires). It was stopped as its ECO began, since the ECO's
-  whole reroute could not end within the six-hour window.
+* Run 110's two misses (3104a0c: setup -131.6 ps and 4 pins over the
+  slew limit, up to 653.8 ps) came from the route fix's own repeaters. The
+  slew fix's global route of the nets that it split ran with the level's
+  layer derating, under which the routed north band reads over capacity,
+  so their guides ran up to the die's north edge: run 112 routed the 52 um
+  net from a repeater to `_41272_/B` 286.9 um long, and the path through
+  that pin was run 110's setup miss. The slew fix now routes its split
+  nets with no derating, gives the close pins over the limit of one net a
+  single repeater (seven slice pins of one request-tag net 9 to 10 um
+  apart took seven), and puts no repeater ahead of a driver's own pin. In
+  run 114 its first pass gave the ECO database's 12 pins over the limit on
+  five nets five repeaters, and its second pass read no pin over the limit
+  on the routed wires.
+* Run 112, `make signoff` at dfee2eb (the route fix's repeated slew
+  passes, before the slew fix's changes above) on run 111's build folder, ended its
+  passes with no pin over the limit, but its second pass had read the
+  output pin of an input buffer (`input15328/Y`) as a pin over the limit
+  and put a repeater ahead of it: the final netlist held a net with two
+  drivers on `row_data[272]`. The sign-off command failed that top on
+  structure, equivalence, RTL comparison, gate-level simulation and
+  constraints, and the project's scan flush failed on the same net. The
+  driver pin is now left out of the repair.
+* The last setup miss is a request lane into the lower slice 3 whose cells
+  are all SLVT already (-5.6 ps in sign-off's timing, -6.9 ps flat, run
+  114). A setup fix in the route fix stage sizes cells on the routed wires
+  with the ECO's Vt swaps; its one trial on run 114's route fix database
+  (run 115) took the worst slack to -2.8 ps and made another lane,
+  `u_dispatch.req_pos[43]`, 4.5 ps worse through its sized cells'
+  rerouted nets. It has not run in the flow's own build, and the top's
+  settings leave it off.
 * From an empty build folder the flow does not reach the top's sign-off
   in one six-hour window on this machine: the slice takes about 1 h, the
   top to its global route about 50 min, its detailed route 2 h 37 min
@@ -80,35 +86,34 @@ to them.
   (`rfp:constrained:crossings/shift`, and the same for the revision and
   the early run). Version 1.6d of the command reads it the same way (run
   111's early run on the top's global route). Its stand-in is the
-  project's flat timing check in `shift`. On run 102's routed top before
-  its ECO, flat with the slices' final netlist and parasitics, `scan_en`
-  in `shift` reads +1,868.7 ps of setup and +70.6 ps of hold at SS and
-  +35.6 ps of hold at FF, none of its 13,607 endpoints negative; what the
-  check read after the ECO in run 110 is not at hand. On the slice, whose
-  sign-off times `scan_en` in `shift` with no such cut, it passes.
+  project's flat timing check in `shift`. On run 114's final top, flat
+  with the slices' final netlist and parasitics, `shift` reads +569.4 ps
+  of setup and +14.4 ps of hold at SS and +0.9 ps of hold at FF, no
+  endpoint negative, and the command's crossing item reads as before. On
+  the slice, whose sign-off times `scan_en` in `shift` with no such cut,
+  it passes.
 * Every ECO of the layout (the timing ECO, the slew fix, the route fix,
   the Vt swaps and the revision's edit) is a stage of the flow that `make`
   runs; no ECO or metal-change script or patch stands outside the build.
-* Of run 110 only the sign-off command's failing lines for the top are at
-  hand: the project's top scripts (flat timing, clock tree, scan flush,
-  four-state reset) and the ECO revision's sign-off ran there, and their
-  results are not known here. The views in `doc/integration.rst` are
-  still run 79's. The top's rows of `runs/signoff.csv` are still run
-  97's, of the design before the repairs.
-* The top's DRC, when it last ran here (run 92), covered the 173 of the
-  die's 864 windows that the sign-off command draws. The sideband SRAMs
-  (fakeregfile_64x64) have no layout, and DRC takes them as their LEF pins.
+* The project's own scripts on run 114's top: floorplan, SLVT share
+  (2.25%), utilization (85.94%), clock tree (unit insertion 452.3 ps and
+  skew 92.3 ps at SS), scan flush (9 chains) and four-state reset (no
+  unknown control sample) pass; flat timing fails on the same lane,
+  -6.9 ps at SS in func (hold +14.4 ps at SS and +0.9 ps at FF). The ECO
+  revision of the top on this base has not been built (below). The views
+  in `doc/integration.rst` are still run 79's.
+* The top's DRC covers the 173 of the die's 864 windows that the sign-off
+  command draws (run 114: passes). The sideband SRAMs (fakeregfile_64x64)
+  have no layout, and DRC takes them as their LEF pins.
 
 The slice's figures below come from run 99 (5dd2dfb and 9665101), which
-runs 107 and 111 gave again. The top's come from run 110 (sign-off), run
-101 (global route) and run 102 (detailed route) where the row names them,
-which runs 109 and 111 gave again; the other top and unit figures are run
-92's, of the design before the two repairs, and stand only as its last
-finished figures. Run 110's sign-off of the top failed on no item but the
-two misses and the 'tool:' row; its passing figures are not at hand, so
-rows that give none for the top of this design say "not measured". Every
-figure that rests on the SRAM views is an estimate, because those views
-are typical only.
+runs 107, 111, 112 and 114 gave again. The top's come from run 114
+(`make signoff` at 053b911; sign-off, its final database and the project's
+scripts), run 101 (global route) and run 102 (detailed route) where the row
+names them, which runs 109, 111 and 112 gave again. The top's rows of
+`runs/signoff.csv` are run 114's, written by the sign-off command's
+`--record`. Every figure that rests on the SRAM views is an estimate,
+because those views are typical only.
 
 ## Targets and measured results
 
@@ -116,45 +121,55 @@ are typical only.
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
 | setup at SS, slice | 0 ps | +12.3 ps in sign-off's timing (func; `shift` +4,651.8 ps with `scan_en` timed); -6.3 ps in the flow's final timing, whose extraction reads the input paths slower | run 99 |
-| setup at SS, top | 0 ps | -131.6 ps in sign-off's timing, 100 endpoints, 4.74 ns in all: a miss (run 110); -117.0 ps on the routed wires before the ECO (run 102; flat timing -113.9 ps). Before the repairs: 0.0 ps in run 97's sign-off | runs 97, 102, 110 |
-| hold at FF and SS | 0 ps | slice +1.96 ps at FF in sign-off's timing, in func and in `shift` with `scan_en` timed; top: no hold item among sign-off's failures (run 110, figure not at hand); -3.3 ps at FF on the routed wires before the ECO (run 102); run 97, before the repairs: +0.09 ps at FF, flat +0.1 ps | runs 97, 99, 102, 110 |
+| setup at SS, top | 0 ps | -5.6 ps in sign-off's timing, 1 endpoint (`u_dispatch.req_pos[170]` into slice 3): a miss (run 114); flat timing -6.9 ps. Before the repairs: 0.0 ps in run 97's sign-off | runs 97, 114 |
+| hold at FF and SS | 0 ps | slice +1.96 ps at FF in sign-off's timing, in func and in `shift` with `scan_en` timed; top +0.94 ps in sign-off's timing, flat +0.9 ps at FF and +14.4 ps at SS | runs 99, 114 |
 | slice port skew | 44.4 ps | 26.9 ps at SS (sign-off clocks check) | run 99 |
 | port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | slice inputs met within sign-off's timing; at the top not measured on this design (run 92: input class +45.6 ps, output +170.0 ps) | runs 92, 99 |
-| clock insertion | at most 595 ps | slice alone 263.9 ps at SS; unit not measured on this design (run 92: 464.3 ps at SS, flat) | runs 92, 99 |
-| clock skew | at most 100 ps | slice alone 47.1 ps at SS; unit not measured on this design (run 92: 85.6 ps at SS, flat) | runs 92, 99 |
-| clock slew | 60 ps at register pins | slice 29.5 ps at TT (sign-off clocks check); top not measured on this design (run 92: 35.5 ps) | runs 92, 99 |
-| signal slew | 320 ps at SS, TT and FF | slice met (sign-off electrical check); top: 4 pins over at SS up to 653.8 ps, 3 at TT up to 623.1 ps, 2 at FF up to 607.3 ps in func, and shift and func_eco fail too: a miss (run 110) | runs 99, 110 |
-| SLVT share | at most 28% per level | slice 9.04%; top 1.6% at global route (run 101) | runs 99, 101 |
-| utilization | slice 53% | slice 53.46% on the scan netlist (57.66% final); top 85.93% with the slices as macros (run 92's floorplan, unchanged) | runs 92, 99 |
+| clock insertion | at most 595 ps | slice alone 263.9 ps at SS; unit 452.3 ps at SS, flat | runs 99, 114 |
+| clock skew | at most 100 ps | slice alone 47.1 ps at SS; unit 92.3 ps at SS, flat (64.0 ps at FF) | runs 99, 114 |
+| clock slew | 60 ps at register pins | slice 29.5 ps at TT, top 35.1 ps at TT (sign-off clocks check) | runs 99, 114 |
+| signal slew | 320 ps at SS, TT and FF | met at both levels (sign-off electrical check; the top's check failed only on the pending slew row, which nothing failed under) | runs 99, 114 |
+| SLVT share | at most 28% per level | slice 9.04%; top 2.25% | runs 99, 114 |
+| utilization | slice 53% | slice 53.46% on the scan netlist (57.66% final); top 85.94% with the slices as macros | runs 99, 114 |
 | slice outline | 1.4:1 at 53% | 152.28 x 109.35 um (1.39:1) | run 23 |
 | channels between slices | at most 10 um | 9.72 um and 9.99 um | run 36 |
-| routing layers | M1-M6 slice, M1-M7 top | slice within M6 (sign-off routing check); top routed on M2 to M7 by the flow's settings, not judged by sign-off on this design | runs 99, 102 |
-| static IR drop | 1% slice, 2% top | slice 0.60% (4.2 mV), an estimate on the SRAMs' assumed power; top not measured on this design (run 92: 1.71%) | runs 92, 99 |
-| DRC and LVS | no marker beyond a stock block's | slice both pass; top: not among run 110's sign-off failures, figures not at hand (its detailed route leaves 34 router markers before the ECO, runs 102, 109) | runs 99, 102, 110 |
-| cells | about 27,000 a slice, 125,000 in all | slice 30,569; top 49,180 at global route (run 101), about 171,500 in all | runs 99, 101 |
+| routing layers | M1-M6 slice, M1-M7 top | slice within M6, top within M7 (sign-off routing check) | runs 99, 114 |
+| static IR drop | 1% slice, 2% top | slice 0.60% (4.2 mV), top 1.71% (12.0 mV), estimates on the SRAMs' assumed power | runs 99, 114 |
+| DRC and LVS | no marker beyond a stock block's | both pass at both levels; the top's DRC on the 173 windows of 864 that the command draws | runs 99, 114 |
+| cells | about 27,000 a slice, 125,000 in all | slice 30,569; top 49,322 at its final database, about 171,600 in all | runs 99, 114 |
 | throughput | 950 rows per 1,000 cycles (900 at depth 4) | 966.9 at the built depth 4, 999.8 at depth 8 (model 966.1 and 999.9) | bench, throughput script |
 | latency | at most 16 cycles | 10 cycles | bench |
 | bench, coverage, mutants | signoff bars | pass at both levels; coverage 100% of lines and branches, mutants 90% (control 85%) at both | `make ci` |
-| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks (estimates); the unit not measured on this design | run 99 |
-| scan | 8 core chains and 1 APB chain | flush passes on the slice's final netlist (8 chains); the top's ran in run 110, result not at hand | runs 99, 110 |
-| four-state reset | no control output unknown | ran on this design's top in run 110, result not at hand (0 unknown samples on run 92's) | reset check |
+| power | (no limit) | 55.6 mW a slice on the workload, 45.3 mW of it in the eight banks; the unit 263.5 mW (estimates) | runs 99, 114 |
+| scan | 8 core chains and 1 APB chain | flush passes on the slice's final netlist (8 chains) and the top's (9 chains) | runs 99, 114 |
+| four-state reset | no control output unknown | 0 unknown control samples on the top's final netlist | run 114 |
 
 ## Open work
 
 * The top of this design signed off at every level of both revisions,
-  then the project's top scripts, the ECO revision of the top and `make
-  handoff`. Run 110's two misses (above) lie on one lane net; the route
-  fix's further slew passes are the first step taken against them, and
-  have not run on the top. A build folder that holds the routed top lets
-  `make` start again at the ECO. The route's passes after its 12th take
-  its markers from 327 to 34 in 93 min (run 109), and the ECO then routes
-  every net again, so a smaller pass count for the first route might save
-  that time, at the cost of the ECO's repair reading a route with more
-  markers; it has not been tried.
-* The slew fix gives each pin over the limit a repeater of its own,
-  halfway to its driver, and leaves the driver as it is: a lane with
-  several far pins then gets several repeaters on one weak driver's net
-  (52 repeaters on four nets in the slice's test at 290 ps).
+  then the ECO revision of the top and `make handoff`. The one miss left
+  is 5.6 ps on a request lane into slice 3 whose cells are all SLVT
+  (run 114). The route fix's setup fix (off) sized cells on the routed
+  wires and lost most of its gain to the rerouted nets of the cells that it
+  sized (run 115's trial): a variant that keeps the sized cells' wires
+  where the new pins allow, or that reads its result again and takes back
+  what made a path worse, as the slew fix's passes do, has not been
+  written. Raising the ECO's setup margin, so that its Vt swaps and sizing
+  reach such lanes on its own wires, needs the ECO's whole reroute again
+  (about 2 h). A build folder that holds the routed top lets `make` start
+  again at the ECO. The route's passes after its 12th take its markers
+  from 327 to 34 in 93 min (run 109), and the ECO then routes every net
+  again, so a smaller pass count for the first route might save that
+  time, at the cost of the ECO's repair reading a route with more markers;
+  it has not been tried.
+* The slew fix puts its repeater halfway between the driver and the
+  middle of a group of pins and leaves the driver as it is; a group can
+  span up to the chaining distance times its pin count (the seven slice
+  pins of run 114's request-tag net span 56 um behind one BUFx4f). On run
+  114 its routed result read no pin over the limit; a longer group has not
+  been met.
+* The route fix's rounds print the nets they route as "nets of the slew
+  fix to route" also when the setup fix named them (run 115's trial).
 * The route fix's check for shorts against a block reads the level's
   gcell size, which only the top's settings give, before it looks for a
   short: a slice route fix that had nets to route stopped on it (the
@@ -204,11 +219,13 @@ are typical only.
   driver.
 * The clock slew gate of the tree stage reads register clock pins only, not
   every pin of the tree.
-* The ECO revision: its top was built on this design only in run 110,
-  whose result for it is not at hand. On run 92's base it missed setup on
-  the base's lane (-16.7 ps) and hold by 0.4 ps at FF; its Vt swaps may now take registers too (bb7be78), not yet run on a
-  base. Its edit stage's retry on DRT-1231 ran there (two pins). Release 1.0
-  and `make handoff` wait for a signed-off base.
+* The ECO revision on this design's base: run 114 went on to it after the
+  base's checks (the slice's revision and its change check passed) and
+  was stopped in the top's edit stage, so its top has not been built or
+  signed off here. On run 92's base it missed setup on the base's lane
+  (-16.7 ps) and hold by 0.4 ps at FF; its Vt swaps may now take
+  registers too (bb7be78), not yet run on a base. Release 1.0 and `make
+  handoff` wait for a signed-off base.
 * The top's DRC passes on the windows that the sign-off command drew (173
   of 864); the rest of the die was not run.
 * The router stops (DRT-1231) on a pin without an access point on a net it
