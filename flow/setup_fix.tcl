@@ -80,11 +80,13 @@ if {![info exists fix_setup_margin]} {
   } else {
     # The route fix's rounds took the blocks' edge strips off; they are shut
     # again for the global route, and the route fix's next round takes them
-    # off. No layer derating, as in the slew fix: on a routed database it
-    # sends the new guides round the top's north band.
+    # off. The global route keeps the level's layer derating, unlike the
+    # slew fix's: on run 114's route fix database the sized cells' nets,
+    # routed on guides with no derating, lost 8.6 ps of wire delay on one
+    # lane and left -2.8 ps (run 115's trial); on the derated guides the
+    # same sizes left the request lanes into the slices at +5.1 ps (run 117's
+    # trial).
     if {[info exists block_edge_layers]} { shut_block_edges $block_edge_layers }
-    set layer_adjustment 0.0
-    set layer_adjustments {}
     route_globally $out/setup_congestion.rpt
     global_route -start_incremental
 

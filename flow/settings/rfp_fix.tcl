@@ -11,12 +11,10 @@ set fix_slew_buffer BUFx4f_ASAP7_75t_L
 # lane 0.3 um apart, and gave each pin a repeater and a net of its own along
 # the same span.
 set fix_slew_group 20.0
-# No setup fix: fix_setup_margin is not set. Its one trial, at a 5 ps margin
-# on run 114's route fix database (one miss, -5.6 ps at SS on
-# u_dispatch.req_pos[170] into slice 3), sized 7 cells and read 0.0 ps on
-# placement estimates; with their 13 nets routed again the final timing
-# read -2.8 ps, on u_dispatch.req_pos[43], a lane that had +1.7 ps before:
-# its sized cells gained 9.2 ps, and their rerouted nets lost 8.6 ps of wire
-# delay and the larger inverter's load 3.0 ps on its register (run 115's
-# trial). It has not run in the flow's own build, and no sign-off has read
-# its result.
+# The setup fix sizes cells up on the paths left below this margin (ps) on
+# the route fix's wires with the ECO's Vt swaps: run 114's final database
+# missed by 5.6 ps on one request lane into slice 3, every cell of it SLVT.
+# On run 114's route fix database the fix sized 7 cells; with their nets
+# on the level's derated guides the final timing read the request lanes
+# into the slices at +5.1 ps and no setup or hold miss (run 117's trial).
+set fix_setup_margin 5
