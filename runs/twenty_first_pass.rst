@@ -1,14 +1,14 @@
-Twenty-first pass: the route fix's repeaters routed round the band, and the top one lane short
-===============================================================================================
+Twenty-first pass: the route fix's repeaters routed round the band, and a setup fix for the last lane
+======================================================================================================
 
-Runs 112 to 116 of the run table, on this machine (15 cores), at the flow's
+Runs 112 to 117 of the run table, on this machine (15 cores), at the flow's
 8 threads. Run 112 is ``make signoff`` at dfee2eb in a clone linked to run
 111's build folder, which held the slice to its views and the top to its
 detailed route; the later runs are ``make signoff`` in clones of their
 commits linked to copies of that folder, taken once run 112's ECO stage had
 written its database, so that they start at the top's route fix. Runs 113
-and 115 were stopped, and run 115's figures come from a trial in a scratch
-folder, as told below.
+and 116 were stopped, and runs 115 and 117 are trials of one stage in a
+scratch folder, as told below.
 
 Run 112: the route fix's slew passes on the ECO's database
 ----------------------------------------------------------
@@ -280,7 +280,48 @@ c195f59 once the trial had read -2.8 ps.
 Run 116
 -------
 
-``make signoff`` at 4d28f91 on the folder of run 115's stopped build (the
-slice's final stage and views already run again there for the new final
-script, with byte-identical databases, Liberty and LEF; the slice's
-parasitics differ only in their date line).
+``make signoff`` at 4d28f91 (setup fix off) on the folder of run 115's
+stopped build, where the slice's final stage and views had already run
+again for the new final script (byte-identical databases, Liberty and LEF;
+the slice's parasitics differ only in their date line). The top's route
+fix ran from the ECO's database as in run 114 (pass 2: ``slew fix: nothing
+to mend``; ``setup fix: not asked by the settings``), and its final stage
+wrote run 114's ``final.odb`` and ``final.v`` again (MD5 compared): -5.6
+ps at SS. The project's scripts on the top (floorplan, SLVT share,
+utilization, reset, scan flush, clock tree) passed again; the run was
+stopped in the top's sign-off at landing.
+
+Run 117: the setup fix on the level's derated guides (trial)
+------------------------------------------------------------
+
+The same trial as run 115, on the same database, with the setup fix's
+global route keeping the level's layer derating (the lines that set it to
+zero taken out, in a scratch clone). The resizer made the same 7 sizes
+(0.0 ps on placement estimates), and one round routed the 13 nets with no
+marker left. The final stage then read:
+
+.. code-block:: text
+
+   vt swap: 294 cells swapped, 2 left as the setup fix sized them (7 sized)
+   SS: setup WNS 0.0 ps, hold WNS 0.0 ps
+   FF: setup WNS 0.0 ps, hold WNS 0.0 ps
+     to_slice    5.1 ps
+     from_slice  0.0 ps
+
+On a copy of run 116's build folder with the trial's route fix and final
+databases in place of the top's, the project's flat timing passed in func
+and shift at SS and FF (func: setup 0.0 ps and hold +14.4 ps at SS, hold
++0.9 ps at FF), and the sign-off command's slack check alone (``signoff run
+signoff/rfp.toml --only slack``, its own output folder) read:
+
+.. code-block:: text
+
+   FAIL  slack        72 of 74 items passed, 272 s
+           fail pending/setup/func/SS: nothing fails under the pending row rfp:slack:setup/func/SS: remove the row
+           fail pending/setup/func_eco/SS: nothing fails under the pending row rfp:slack:setup/func_eco/SS: remove the row
+   figures: period_ns=0.888 setup_slack_ns=0 hold_slack_ns=0.000941
+
+So the setup fix goes on at the top, on the derated guides, and the
+pending list loses its setup rows. No other check of the sign-off command
+read this database (its GDS was not written), and no ``make`` build has
+run the route fix stage whole with the fix on.

@@ -22,19 +22,22 @@ north band and the channels).*
 
 **Status: `rfp_slice` is signed off from a clean checkout, in both
 revisions (SIGNOFF PASS, runs 109 and 111; 29 checks with version 1.6d of
-the command, runs 112 and 114). The top `rfp` is not signed off. On run 114
-(`make signoff` at 053b911 on run 112's ECO database), whose final
-database this commit's flow writes again byte for byte, the sign-off
-command leaves one miss open: setup at SS, -5.6 ps on
-`u_dispatch.req_pos[170]` into `u_slice3`, one endpoint, listed in the
-pending list. Every other item of the top passed (DRC on the drawn
+the command, runs 112 and 114). The top `rfp` is not signed off. Run 114
+(`make signoff` at 053b911 on run 112's ECO database) left it one miss
+short: setup at SS, -5.6 ps on `u_dispatch.req_pos[170]` into `u_slice3`,
+one endpoint; every other item of the top passed (DRC on the drawn
 windows, LVS, gate-level simulation, equivalence, RTL comparison, signal
-slew, hold), but for the electrical check, which failed only because the
-pending list still held a slew row under which nothing failed (this
-commit removes it), and the `scan_en` crossing under its 'tool:' row. The
-ECO revision of the top, `make handoff` and release 1.0 wait for a
-signed-off base. The last signed-off top is run 97's, SIGNOFF PASS `rfp`
-at commit 905e067, of the design before the two repairs below.**
+slew, hold), but for the electrical check, which failed only on a pending
+slew row under which nothing failed (removed), and the `scan_en` crossing
+under its 'tool:' row. This commit turns on the route fix's setup fix,
+which sizes cells on the routed wires. Its trial on run 114's route fix
+database (run 117) read no setup or hold miss in the flow's final timing,
+in flat timing and in the sign-off command's slack check, so the pending
+list no longer lists the setup miss; the whole sign-off of the top has not
+run on a build of this commit. The ECO revision of the top, `make handoff`
+and release 1.0 wait for a signed-off base. The last signed-off top is run
+97's, SIGNOFF PASS `rfp` at commit 905e067, of the design before the two
+repairs below.**
 
 Two repairs changed the design after run 97: `STATUS.ins_busy` reads 1 when
 an install was in flight at any time since the previous `STATUS` read was
@@ -66,14 +69,25 @@ to them.
   structure, equivalence, RTL comparison, gate-level simulation and
   constraints, and the project's scan flush failed on the same net. The
   driver pin is now left out of the repair.
-* The last setup miss is a request lane into the lower slice 3 whose cells
-  are all SLVT already (-5.6 ps in sign-off's timing, -6.9 ps flat, run
-  114). A setup fix in the route fix stage sizes cells on the routed wires
-  with the ECO's Vt swaps; its one trial on run 114's route fix database
-  (run 115) took the worst slack to -2.8 ps and made another lane,
-  `u_dispatch.req_pos[43]`, 4.5 ps worse through its sized cells'
-  rerouted nets. It has not run in the flow's own build, and the top's
-  settings leave it off.
+* Run 114's setup miss is a request lane into the lower slice 3 whose
+  cells are all SLVT already (-5.6 ps in sign-off's timing, -6.9 ps flat),
+  out of the ECO's Vt swaps' reach. The route fix stage now ends with a
+  setup fix: on its own extracted wires, with the ECO's Vt swaps made in
+  memory, the resizer sizes cells up on the paths below 5 ps, and the
+  sized cells' nets are routed again in rounds; the final stage keeps the
+  sizes. Its first trial (run 115) routed those nets on guides with no
+  layer derating, as the slew fix does, and lost 8.6 ps of wire delay on
+  another lane (-2.8 ps). Its second (run 117), on the level's derated
+  guides, sized the same 7 cells and routed their 13 nets with no marker
+  left: the final timing reads the request lanes into the slices at +5.1
+  ps, flat timing no negative slack at SS or FF (setup 0.0 ps, hold +0.9
+  ps at FF), and the sign-off command's slack check (`--only slack`)
+  passes every timing item, setup 0 ps and hold +0.94 ps, failing only on
+  the two setup rows then in the pending list. The trial ran the stage's
+  setup fix and rounds on run 114's route fix database in a scratch
+  folder, and the final stage after it; no `make` build has run the stage
+  whole with the fix on, and the other sign-off checks have not read its
+  result.
 * From an empty build folder the flow does not reach the top's sign-off
   in one six-hour window on this machine: the slice takes about 1 h, the
   top to its global route about 50 min, its detailed route 2 h 37 min
@@ -109,8 +123,9 @@ to them.
 The slice's figures below come from run 99 (5dd2dfb and 9665101), which
 runs 107, 111, 112 and 114 gave again. The top's come from run 114
 (`make signoff` at 053b911; sign-off, its final database and the project's
-scripts), run 101 (global route) and run 102 (detailed route) where the row
-names them, which runs 109, 111 and 112 gave again. The top's rows of
+scripts), run 117 (the setup fix's trial), run 101 (global route) and run
+102 (detailed route) where the row names them, which runs 109, 111 and 112
+gave again. The top's rows of
 `runs/signoff.csv` are run 114's, written by the sign-off command's
 `--record`. Every figure that rests on the SRAM views is an estimate,
 because those views are typical only.
@@ -121,7 +136,7 @@ because those views are typical only.
 |---|---|---|---|
 | clock | 888 ps (1.125 GHz) | SDC at 888 ps, 25 ps setup and 8 ps hold uncertainty | constraints |
 | setup at SS, slice | 0 ps | +12.3 ps in sign-off's timing (func; `shift` +4,651.8 ps with `scan_en` timed); -6.3 ps in the flow's final timing, whose extraction reads the input paths slower | run 99 |
-| setup at SS, top | 0 ps | -5.6 ps in sign-off's timing, 1 endpoint (`u_dispatch.req_pos[170]` into slice 3): a miss (run 114); flat timing -6.9 ps. Before the repairs: 0.0 ps in run 97's sign-off | runs 97, 114 |
+| setup at SS, top | 0 ps | -5.6 ps in sign-off's timing, 1 endpoint (`u_dispatch.req_pos[170]` into slice 3): a miss (run 114, flat -6.9 ps); with the setup fix, 0 ps in sign-off's slack check and flat timing, to_slice +5.1 ps in the flow's final timing (run 117's trial, not a `make` build). Before the repairs: 0.0 ps in run 97's sign-off | runs 97, 114, 117 |
 | hold at FF and SS | 0 ps | slice +1.96 ps at FF in sign-off's timing, in func and in `shift` with `scan_en` timed; top +0.94 ps in sign-off's timing, flat +0.9 ps at FF and +14.4 ps at SS | runs 99, 114 |
 | slice port skew | 44.4 ps | 26.9 ps at SS (sign-off clocks check) | run 99 |
 | port budgets (rows, results, install, APB) | 355, 355, 320 ps, 4 ns | slice inputs met within sign-off's timing; at the top not measured on this design (run 92: input class +45.6 ps, output +170.0 ps) | runs 92, 99 |
@@ -146,22 +161,16 @@ because those views are typical only.
 
 ## Open work
 
-* The top of this design signed off at every level of both revisions,
-  then the ECO revision of the top and `make handoff`. The one miss left
-  is 5.6 ps on a request lane into slice 3 whose cells are all SLVT
-  (run 114). The route fix's setup fix (off) sized cells on the routed
-  wires and lost most of its gain to the rerouted nets of the cells that it
-  sized (run 115's trial): a variant that keeps the sized cells' wires
-  where the new pins allow, or that reads its result again and takes back
-  what made a path worse, as the slew fix's passes do, has not been
-  written. Raising the ECO's setup margin, so that its Vt swaps and sizing
-  reach such lanes on its own wires, needs the ECO's whole reroute again
-  (about 2 h). A build folder that holds the routed top lets `make` start
-  again at the ECO. The route's passes after its 12th take its markers
-  from 327 to 34 in 93 min (run 109), and the ECO then routes every net
-  again, so a smaller pass count for the first route might save that
-  time, at the cost of the ECO's repair reading a route with more markers;
-  it has not been tried.
+* The top of this design built by `make` with the setup fix on and
+  signed off at every level of both revisions, then the ECO revision of
+  the top and `make handoff`. The setup fix has one trial that met timing
+  (run 117) and one that did not (run 115, on guides with no derating);
+  it does not read its routed result again. A build folder that holds the
+  routed top lets `make` start again at the ECO. The route's passes after
+  its 12th take its markers from 327 to 34 in 93 min (run 109), and the
+  ECO then routes every net again, so a smaller pass count for the first
+  route might save that time, at the cost of the ECO's repair reading a
+  route with more markers; it has not been tried.
 * The slew fix puts its repeater halfway between the driver and the
   middle of a group of pins and leaves the driver as it is; a group can
   span up to the chaining distance times its pin count (the seven slice
@@ -169,7 +178,7 @@ because those views are typical only.
   114 its routed result read no pin over the limit; a longer group has not
   been met.
 * The route fix's rounds print the nets they route as "nets of the slew
-  fix to route" also when the setup fix named them (run 115's trial).
+  fix to route" also when the setup fix named them (runs 115 and 117).
 * The route fix's check for shorts against a block reads the level's
   gcell size, which only the top's settings give, before it looks for a
   short: a slice route fix that had nets to route stopped on it (the
